@@ -1,0 +1,334 @@
+=========
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of ``loop_canceller``, fully enough to verify the block from it.
+Cycle numbers count rising edges of the port's clock, as in :doc:`specification`.
+An input "in cycle n" is sampled by the edge that ends cycle n.
+
+Ports
+=====
+
+Every output comes from a register, and no input reaches an output without passing a register.
+Input and output delays are budgets against the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``carrier_valid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - 3.0 ns
+     - a carrier is offered
+   * - ``carrier_i``, ``carrier_q``
+     - in
+     - 16 each
+     - core_clk
+     - west
+     - 3.0 ns
+     - carrier value, signed
+   * - ``carrier_index``
+     - in
+     - 13
+     - core_clk
+     - west
+     - 3.0 ns
+     - carrier index k, 0 to 5616
+   * - ``carrier_symbol_start``
+     - in
+     - 1
+     - core_clk
+     - west
+     - 3.0 ns
+     - first carrier of a symbol
+   * - ``carrier_symbol_index``
+     - in
+     - 2
+     - core_clk
+     - west
+     - 3.0 ns
+     - symbol number mod 4, read with the symbol start
+   * - ``bus_in_valid``, ``bus_in_data``
+     - in
+     - 1, 96
+     - core_clk
+     - west
+     - 3.4 ns
+     - equalized-carrier bus from the demodulator
+   * - ``cancel_valid``
+     - out
+     - 1
+     - core_clk
+     - west
+     - 3.0 ns
+     - a cancelled sample leaves
+   * - ``cancel_i``, ``cancel_q``
+     - out
+     - 12 each
+     - core_clk
+     - west
+     - 3.0 ns
+     - cancelled sample, signed, held while ``cancel_valid`` is low
+   * - ``bus_out_valid``, ``bus_out_data``
+     - out
+     - 1, 96
+     - core_clk
+     - east
+     - 3.4 ns
+     - the bus, two cycles later
+   * - ``ref_valid``, ``ref_i``, ``ref_q``
+     - in
+     - 1, 12, 12
+     - core_clk
+     - east
+     - 3.8 ns
+     - reference sample from the remodulator
+   * - ``rx_valid``, ``rx_i``, ``rx_q``
+     - in
+     - 1, 12, 12
+     - core_clk
+     - north
+     - 3.0 ns
+     - received sample
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - south
+     - 9 ns
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - south
+     - 9 ns
+     - AHB-Lite slave outputs
+   * - ``core_clk``, ``hclk``
+     - in
+     - 1 each
+     -
+     - south
+     -
+     - 133.33 MHz and 50 MHz, asynchronous to each other
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     -
+     - core reset, active low
+   * - ``hreset_n``
+     - in
+     - 1
+     - hclk
+     - south
+     - 9 ns
+     - AHB reset, active low, release timed against ``hclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - south
+     -
+     - scan shift enable and test mode, low in operation
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - 9 each
+     - 0 to 7 core_clk, 8 hclk
+     - south
+     -
+     - scan chains
+
+Sample streams
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Condition to be accepted
+     - Outcome
+   * - ``rx_valid`` in cycle a
+     - core out of reset and a at least 16 cycles after the last accepted received sample
+     - ``cancel_valid`` in cycle a + 3 with the cancelled sample. Too early: dropped and counted in ``RX_OVERRUN``.
+   * - ``ref_valid`` in cycle x
+     - block ready and x at least 16 cycles after the last accepted reference sample
+     - written into the delay line and shifted into the window. Too early: dropped and counted in ``REF_OVERRUN``.
+   * - ``carrier_valid``
+     - block ready, index at most 5616, in ascending order within a symbol (:doc:`specification`, carrier intake)
+     - decoded. Otherwise dropped and counted in ``CARRIER_ORDER``.
+   * - ``bus_in_valid`` in cycle n
+     - core out of reset
+     - ``bus_out_valid`` and the data in cycle n + 2
+
+The two sample strobes may keep any phase to each other.
+The pairing of received and reference samples depends only on the order in which they arrive (:doc:`specification`, echo filter), so a reset that ends anywhere in the sample period gives the same pairing.
+
+AHB-Lite slave
+==============
+
+A transfer starts in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
+IDLE and BUSY transfers get a zero-wait OKAY response.
+Only word transfers are supported.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+   * - ``ahb_hsize`` other than 010, ``ahb_haddr[1:0]`` not 00, an unmapped address, or a write to a read-only address
+     - ERROR, decided in ``hclk`` without reaching the core
+   * - An access that reaches the core and is accepted
+     - wait states, then OKAY
+   * - A write of a value out of range, or a twiddle-table access while ``SOLVER_ENABLE`` is 1 or a solve is in progress
+     - wait states, then ERROR, with nothing changed in the core
+   * - Any access while the core is in reset, including one already waiting
+     - ERROR, and the request is withdrawn
+
+A wait state has ``ahb_hreadyout`` low and ``ahb_hresp`` low.
+OKAY ends with one cycle of ``ahb_hreadyout`` high and ``ahb_hresp`` low, in which a read's data is on ``ahb_hrdata``.
+ERROR takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with both high.
+``ahb_hrdata`` holds the data of the last read that ended with OKAY, and is zero after an AHB reset.
+The next transfer's address phase may coincide with the last cycle of a response, as AHB-Lite allows.
+
+Crossing
+--------
+
+An access that reaches the core is carried by one four-phase handshake.
+In the first cycle of the data phase the slave loads the address, the direction and the write data into held registers and raises the request, provided the crossing is idle (request low and the synchronized acknowledge low); otherwise it adds wait states until it is.
+The core performs the access in the first ``core_clk`` cycle in which it sees the synchronized request high: a read takes the value of that cycle, and a write lands at the end of that cycle.
+It then raises the acknowledge with the read data and an error flag held beside it.
+The slave ends the transfer when it sees the synchronized acknowledge, drops the request, and takes no new access until the core has dropped the acknowledge and the slave has seen it low.
+An access therefore takes about two ``hclk`` cycles plus two ``core_clk`` cycles to be performed, and about five ``hclk`` cycles in all.
+
+Resets
+------
+
+``core_rst_n`` reaches the ``hclk`` side through two flops that it does not reset.
+Their output raises the core-in-reset flag and clears the request, the held fields and the acknowledge synchronizer synchronously, two ``hclk`` edges after ``core_rst_n`` falls.
+While the flag is set, a waiting access and every new access end with ERROR.
+The flag clears two ``hclk`` edges after ``core_rst_n`` rises.
+An access that starts after that waits, if need be, until the core is out of reset, and is then performed.
+
+``hreset_n`` resets the AHB protocol state synchronously, two ``hclk`` edges after it falls, and releases it at the first edge at which it is high again, so a transfer in the first cycle after the release is taken.
+The crossing keeps running through an AHB reset: an access whose request was raised is performed once in the core and its handshake completes, while its response is lost with the bus.
+A transfer that starts after the release waits until that handshake has completed.
+
+Both resets must be held low for at least four cycles of their own clock.
+
+Register map
+============
+
+Addresses are byte offsets. Bits not listed read as zero and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``CONFIG``
+     - RO
+     - TAPS, TAPS/16
+     - [7:0] TAPS, [11:8] lanes
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] SOLVER_ENABLE, [1] TAP_CLEAR (write 1 to set every tap to zero, reads 0)
+   * - 0x008
+     - ``LOOP_DELAY``
+     - RW
+     - 8
+     - [7:0] D, the filter delay of tap 0 in samples. A written value (all 32 bits, unsigned) below 8 or above 255 gets ERROR.
+   * - 0x00C
+     - ``PATH_DELAY``
+     - RW
+     - 0
+     - [12:0] P, the delay in samples from a cancelled sample leaving to its retransmitted copy entering as a reference sample. A value above 8191 gets ERROR.
+   * - 0x010
+     - ``STEP``
+     - RW
+     - 3
+     - [3:0] m, the tap update step 2^-m. A value above 15 gets ERROR.
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] READY, [1] SOLVE_BUSY, [31:16] SOLVE_COUNT (wraps)
+   * - 0x018
+     - ``ERRORS``
+     - RW
+     - 0
+     - [7:0] CARRIER_ORDER, [15:8] SOLVE_OVERRUN, [23:16] RX_OVERRUN, [31:24] REF_OVERRUN, each saturating at 255. Any write clears all four.
+   * - 0x01C
+     - ``TMCC_MASK``
+     - RO
+     - 0
+     - [12:0] coherent-segment mask, bit s for segment number s
+   * - 0x020
+     - ``TMCC_LAYERS``
+     - RO
+     - 0
+     - [2:0] layer A modulation, [6:3] layer A segments, [10:8] layer B modulation, [14:11] layer B segments, [18:16] layer C modulation, [22:19] layer C segments, [31] VALID
+   * - 0x400 to 0x7FC
+     - ``TWIDDLE[i]``
+     - RW
+     - not reset
+     - word i = (offset - 0x400) / 4, all 32 bits stored. [13:0] cosine, [29:16] sine.
+   * - 0x800 to 0x800 + 4 (TAPS - 1)
+     - ``TAP[t]``
+     - RO
+     - 0
+     - [11:0] real part, [27:16] imaginary part of tap t
+
+Addresses between 0x024 and 0x3FC, and from 0x800 + 4 TAPS upward, are unmapped.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A pilot write and a solver read of the same bank in one cycle
+     - The read goes first and the pilot is written one cycle later. A pass sees a pilot only if it was written before the pass read the word that holds it, so a pilot written into the second half of a word after that read is seen only by later passes.
+   * - A tap update or tap clear and a filter frame
+     - One that would land in slots 0 to 14 of a frame lands at the end of slot 15, so a frame always uses one set of taps.
+   * - A window shift and a filter frame
+     - The same rule, so a frame always uses one window.
+   * - A tap clear and a tap update landing in the same cycle
+     - The clear wins and the update is lost.
+   * - A register write during a solve
+     - D, P, m and the mask are taken at the start of the solve and the write acts from the next solve. Clearing SOLVER_ENABLE ends the solve, and no further update of it lands.
+   * - A loop-delay write while samples stream
+     - Each reference sample's delay-line read uses D as it is in that read cycle, so window positions filled before the write keep the old alignment until they have moved out (TAPS reference samples later).
+   * - A solve request (carrier 5616) while a solve is in progress
+     - Dropped and counted in ``SOLVE_OVERRUN``.
+   * - A twiddle-table access while SOLVER_ENABLE is 1 or a solve is in progress
+     - ERROR, and the table is unchanged. Software clears SOLVER_ENABLE, waits for SOLVE_BUSY to read 0, loads the table and sets SOLVER_ENABLE again.
+   * - A tap read and a tap update in one cycle
+     - The read returns the value before the update.
+   * - A write to ``ERRORS`` and a counted event in one cycle
+     - The write wins and the event is not counted.
+   * - A reference and a received sample in one cycle
+     - The reference counts in W for the frame that the received sample starts.
+   * - A symbol start that finds a frame, and the carriers around it
+     - The mask and ``TMCC_LAYERS`` change at the end of cycle c + 1 for a symbol start accepted in cycle c. The symbol-start carrier itself uses the old mask, and every later carrier the new one.

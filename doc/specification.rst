@@ -1,0 +1,521 @@
+========================================
+Coupling-loop interference canceller
+========================================
+
+The canceller removes the transmitter's own signal from the received signal of an ISDB-T gap filler.
+A gap filler retransmits on the frequency it receives, so part of its output couples back into the receive antenna a few tens of microseconds later.
+The block models that coupling path as a short complex filter, subtracts the filter's estimate from every received sample, and refines the filter once per OFDM symbol from the scattered pilots that the demodulator recovers after cancellation.
+It sits between the demodulator (west) and the transmit-path remodulator (east) and is hardened flat on IHP SG13G2 as the level ``loop_canceller``.
+
+This document is the specification.
+The ports, registers and access outcomes are in :doc:`interface`, the chip-level rules in :doc:`integration`, and the design review in :doc:`design_review`.
+Cycle numbers below count rising edges of ``core_clk``.
+An input is "in cycle n" when it is sampled by the edge that ends cycle n, and a register "lands at the end of cycle n" when that edge loads it.
+
+Data flow
+=========
+
+Carriers enter from the west, at most one per cycle and without backpressure.
+The TMCC decoder finds out which segments use coherent modulation.
+The pilot extractor takes the scattered pilots of coherent segments, strips the pilot PRBS sign and writes each pilot into the pilot history at its carrier.
+When a symbol's last carrier (index 5616) has arrived, the tap solver forms every tap as a partial inverse transform of the history and adds 2^-m of it to the tap register.
+At the same time and always, the echo filter delays the reference samples from the east, multiplies the newest window by the taps and subtracts the sum from each received sample from the north.
+The cancelled sample leaves on the west edge.
+An unrelated 96-bit carrier bus crosses from west to east through two flop stages.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Carrier intake and TMCC
+     - ``tmcc_decoder``
+     - core
+     - registers the carrier stream, checks its order, decodes TMCC per segment, keeps the coherent-segment mask
+   * - Pilot extractor
+     - ``pilot_extractor``
+     - core
+     - pilot positions, pilot PRBS sign, history writes
+   * - Pilot history
+     - ``pilot_history``
+     - core
+     - four 256x64 banks, clear after reset, arbitration of pilot writes against solver reads
+   * - Tap solver
+     - ``tap_solver``
+     - core
+     - one complex multiply-accumulate per cycle, 1,872 entries per tap, tap update
+   * - Twiddle generator
+     - ``twiddle_generator``
+     - core
+     - phase accumulation, 256x32 quarter-wave table, first-order correction
+   * - Echo filter
+     - ``echo_filter``, ``filter_lane``
+     - core
+     - 256x32 delay line, window, tap registers, TAPS/16 lanes, reduction, subtract and saturate
+   * - Control
+     - ``ahb_slave``, ``register_file``
+     - hclk and core
+     - AHB-Lite slave, one request and acknowledge crossing, registers
+   * - Pass-through
+     - ``carrier_bus_pipe``
+     - core
+     - two flop stages, no logic
+   * - Wrappers
+     - ``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+     - kit macros and cells behind project modules
+
+Formats
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Carrier (``carrier_i``, ``carrier_q``)
+     - signed 16 bits. A unit-gain channel gives scattered pilots of magnitude 5461 (4/3 of 4096).
+   * - Pilot history entry
+     - signed 16-bit I and Q after sign stripping
+   * - Twiddle table word
+     - cosine in bits 13:0, sine in bits 29:16, both signed 14 bits. Bits 15:14 and 31:30 are stored and read back but not used.
+   * - Corrected twiddle
+     - signed 14 bits after correction and saturation, signed 15 bits after the quadrant rotation
+   * - Solver accumulator
+     - signed 42 bits per component
+   * - Tap
+     - signed 12-bit real and imaginary parts with 10 fraction bits (range -2 to 2 - 2^-10)
+   * - Received, reference and cancelled samples
+     - signed 12-bit I and Q
+   * - Filter accumulator
+     - signed 31 bits per component
+
+Carrier intake
+==============
+
+A carrier is offered when ``carrier_valid`` is high.
+The first carrier of a symbol has ``carrier_symbol_start`` high, and its ``carrier_symbol_index`` gives the symbol number n mod 4 for the whole symbol (the field is ignored on other carriers).
+A symbol's carriers come in ascending index order.
+Any carrier may be left out, except that a solve starts only on carrier 5616.
+
+A carrier is accepted when all of these hold: the block is ready (the clear after reset has finished), the index is at most 5616, and the carrier either starts a symbol or has a higher index than the last accepted carrier of the current symbol.
+A carrier that fails the last two conditions, or that arrives before any symbol start since the block became ready, is dropped and counted in ``ERRORS.CARRIER_ORDER``.
+A symbol start whose symbol index is not the previous symbol's index plus one (mod 4) is accepted and counted in the same field.
+The first symbol after the block becomes ready is not checked.
+Carriers offered before the block is ready are ignored and not counted.
+
+Segments
+--------
+
+Carrier k belongs to the segment at frequency position p = k div 432 (p = 0 to 12, lowest frequency first).
+Carrier 5616 belongs to no segment.
+The segment number at position p is given by ARIB STD-B31, section 3.12 (segment arrangement).
+
+.. list-table:: Segment number by frequency position
+   :header-rows: 1
+
+   * - p
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Segment
+     - 11
+     - 9
+     - 7
+     - 5
+     - 3
+     - 1
+     - 0
+     - 2
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+
+The coherent-segment mask has one bit per segment number (bit s for segment s).
+
+TMCC decoding
+=============
+
+The TMCC carriers of coherent segments in Mode 3 are, by carrier index (ARIB STD-B31, section 3.13.3 and its TMCC carrier table for synchronous modulation), four per segment:
+
+.. list-table:: TMCC carrier indices, four per frequency position
+   :header-rows: 1
+
+   * - p
+     - Carriers
+   * - 0
+     - 70, 133, 233, 410
+   * - 1
+     - 476, 587, 697, 787
+   * - 2
+     - 947, 1033, 1165, 1289
+   * - 3
+     - 1319, 1474, 1537, 1637
+   * - 4
+     - 1814, 1880, 1991, 2101
+   * - 5
+     - 2191, 2351, 2437, 2569
+   * - 6
+     - 2693, 2723, 2878, 2941
+   * - 7
+     - 3041, 3218, 3284, 3395
+   * - 8
+     - 3505, 3595, 3755, 3841
+   * - 9
+     - 3973, 4097, 4127, 4282
+   * - 10
+     - 4345, 4445, 4622, 4688
+   * - 11
+     - 4799, 4909, 4999, 5159
+   * - 12
+     - 5245, 5377, 5501, 5531
+
+Only these positions are decoded.
+A differential segment has its TMCC carriers elsewhere, so it never finds a frame here and stays out of the mask, which is the intended outcome because it has no scattered pilots.
+
+Differential detection
+----------------------
+
+TMCC carriers are DBPSK on the real axis.
+For each of the 52 positions the decoder keeps the sign of ``carrier_i`` (1 when negative) from the last accepted carrier at that position.
+An accepted TMCC carrier gives the detected bit ``sign XOR kept sign`` and then replaces the kept sign.
+All kept signs are 0 after reset.
+
+Majority vote
+-------------
+
+For each segment the decoder counts, within a symbol, the detected bits (``total``) and the detected ones (``ones``).
+When a carrier with ``carrier_symbol_start`` is accepted, every segment with ``total`` above zero decides one TMCC bit for the symbol that has just ended: 1 when 2 x ones > total, otherwise 0 (a tie gives 0).
+The counts then restart for the new symbol, and the starting carrier itself counts in the new symbol if it is a TMCC carrier.
+A segment with no TMCC carrier in a symbol decides no bit for it.
+
+Frame detection
+---------------
+
+Each segment shifts its decided bits into a 66-bit register h, newest bit in h[0].
+Bit B_i of the TMCC frame (ARIB STD-B31, section 3.15) is then h[66 - i] for i = 1 to 66.
+Right after a shift, the segment has found a frame when B1 to B16 equal either synchronizing word (w0 = 0011010111101110 with B1 first, or its complement w1) and B17 to B19 (segment type) are 000, which marks synchronous modulation.
+
+On a found frame the segment takes the current transmission parameters of layers A, B and C (ARIB STD-B31, section 3.15.6, most significant bit first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - TMCC bits
+     - Register bits h
+   * - Layer A modulation
+     - B28 to B30
+     - h[38:36]
+   * - Layer A segments
+     - B37 to B40
+     - h[29:26]
+   * - Layer B modulation
+     - B41 to B43
+     - h[25:23]
+   * - Layer B segments
+     - B50 to B53
+     - h[16:13]
+   * - Layer C modulation
+     - B54 to B56
+     - h[12:10]
+   * - Layer C segments
+     - B63 to B66
+     - h[3:0]
+
+A segment count code of 1 to 13 is that many segments, and any other code (0000, 1110, 1111) counts as none.
+Layer A holds segment numbers 0 to N_A - 1, layer B the next N_B and layer C the next N_C.
+Modulation codes 001 (QPSK), 010 (16QAM) and 011 (64QAM) are coherent.
+Code 000 (DQPSK) and the unused or reserved codes are not.
+The segment's mask bit becomes 1 when the layer that holds its own segment number is coherent, and 0 otherwise (also when no layer holds it).
+Found frames change the mask and ``TMCC_LAYERS`` at the end of cycle c + 1 for a symbol start accepted in cycle c.
+When several segments find a frame on the same symbol start, ``TMCC_LAYERS`` takes the fields of the one with the lowest segment number, and its valid bit is set.
+
+Each segment counts the bits it has decided since its last found frame, saturating at 255.
+When that count reaches 205, the segment's mask bit clears, so a segment that loses its TMCC is dropped one frame (204 symbols) later.
+After reset the mask, the counts, the registers h and ``TMCC_LAYERS`` are zero.
+
+Pilot extraction and history
+============================
+
+Scattered pilots of symbol n lie at carriers k with k mod 12 = 3 x (n mod 4) (ARIB STD-B31, section 3.13.1).
+The extractor takes an accepted carrier as a pilot when k mod 12 = 3 x (n mod 4), k is at most 5613, and the mask bit of the carrier's segment is 1 in the cycle after the carrier is accepted.
+Carrier 5616, the continual pilot at the upper edge, is never taken.
+
+Pilot PRBS
+----------
+
+The pilot sign follows the PRBS of ARIB STD-B31, section 3.13.1, generated by x^11 + x^9 + 1.
+The generator is an 11-bit register s whose output is s[0].
+One step sets s to (s >> 1) with the new bit s[0] XOR s[2] shifted into s[10].
+The value W(k) at carrier k is the output after k steps from all ones at carrier 0, which is the same as starting each segment from its initial value in the standard's table.
+For checking, the states at the first carrier of each frequency position (s[10:0] in octal) are 3777, 3345, 2240, 1611, 0431, 3466, 0413, 3475, 1523, 2722, 1422, 3645 and 0234 for p = 0 to 12.
+
+A pilot with W(k) = 0 is stored as received.
+A pilot with W(k) = 1 is stored negated, with -32768 becoming 32767.
+
+History layout
+--------------
+
+Entry m (m = 0 to 1871) holds the pilot of carrier 3m.
+Symbol n writes entries with m mod 4 = n mod 4, so entry m lives in bank m mod 4, at word m div 8, in half (m div 4) mod 2.
+Half 0 is bits 31:0 of the word and half 1 bits 63:32, each with I in the low 16 bits and Q in the high 16 bits.
+A pilot write is a masked half-word write that leaves the other half unchanged.
+Each bank uses 234 of its 256 words.
+
+Write timing
+------------
+
+A pilot accepted in cycle c is written at the end of cycle c + 4.
+When the solver reads the same bank at the end of cycle c + 4, the pilot is written at the end of cycle c + 5 instead.
+Pilots are at least 12 carriers apart, so a deferred write never meets another.
+
+Tap solver
+==========
+
+Solve
+-----
+
+A solve is requested by an accepted carrier with index 5616 in cycle c_L.
+It starts when ``CONTROL.SOLVER_ENABLE`` is 1 in cycle c_L + 1 and no solve is in progress in that cycle.
+A request that finds a solve in progress is dropped and counted in ``ERRORS.SOLVE_OVERRUN``.
+A request while the solver is disabled is ignored.
+A solve is in progress from cycle c_L + 1 until the cycle in which its last tap update lands.
+
+At the end of cycle c_L + 3 the solver takes a snapshot of the loop delay D, the path delay P, the step m and the coherent-segment mask.
+Register writes and mask changes after that affect only later solves.
+
+The solve makes TAPS passes, t = 0 to TAPS - 1, back to back.
+With S = c_L + 4, pass t reads the history word that holds entries m and m + 4 at the end of cycle S + 1872 t + m, for every m with m mod 8 below 4.
+The read serves entry m at once and entry m + 4 four cycles later.
+A pilot is seen by a pass when it was written at the end of a cycle before the pass read the word that holds it.
+So a pilot written into the second half of a word after the pass read that word is not seen by that pass.
+
+Transform
+---------
+
+Carrier k is transform bin k - 2808, because the centre carrier 2808 lies at zero frequency.
+Pass t evaluates the delay d_t = (P + D + t) mod 8192, since the echo of tap t reaches the pilots after the path delay P from the cancelled output to the reference plus the filter delay D + t.
+The phase of entry m is
+
+    phi(m) = (3m - 2808) d_t mod 8192 = (5384 d_t + 3 d_t m) mod 8192,
+
+so each pass starts at 5384 d_t mod 8192 and steps by 3 d_t.
+The pass forms
+
+    A_t = sum over m of H(m) x T(phi(m)),
+
+where H(m) is the history entry, taken as zero when the mask snapshot has a 0 for the segment of carrier 3m, and T is the twiddle below.
+In components, A_re = sum(H_I T_re - H_Q T_im) and A_im = sum(H_I T_im + H_Q T_re), each in a 42-bit accumulator that cannot overflow.
+
+Twiddle
+-------
+
+phi has 13 bits: quadrant q = phi[12:11], table index i = phi[10:3] and fraction f = phi[2:0].
+Word i of the twiddle table gives c (bits 13:0) and s (bits 29:16).
+The first-order correction turns them by f/8192 of a turn, in the manner of the coarse table with a first-order Taylor term in Chugh and Parhami, "Logarithmic Arithmetic as an Alternative to Floating-Point: A Review", section 3:
+
+    c' = sat14(c - ((f x s x 201) >>> 18))
+    s' = sat14(s + ((f x c x 201) >>> 18))
+
+where 201 / 2^18 approximates 2 pi / 8192, >>> is an arithmetic shift (rounding toward minus infinity) and sat14 limits to -8192 to 8191.
+The quadrant then gives T = (c', s'), (-s', c'), (-c', -s') or (s', -c') for q = 0, 1, 2 and 3, in 15 bits.
+The table is loaded by software, normally with c = round(8191 cos(2 pi i / 1024)) and s = round(8191 sin(2 pi i / 1024)).
+
+Tap update
+----------
+
+With step m from the snapshot,
+
+    delta = (A + 2^(25+m)) >>> (26 + m)   for each component,
+    w_t  <- sat12(w_t + delta),
+
+where sat12 limits to -2048 to 2047.
+The shift of 26 makes delta about 1.22 x 2^-m times the residual echo in tap units for a unit-gain channel (1872 entries x 5461 x 8191 / 2^26 / 1024).
+Update t lands at the end of cycle U_t = S + 1872 (t + 1) + 8, unless the frame rule of the echo filter defers it, and uses the tap value of its landing cycle.
+An update lands only when ``CONTROL.SOLVER_ENABLE`` is 1 in its landing cycle.
+The first cycle in which the enable is 0 ends the solve, and no later update of that solve lands.
+``STATUS.SOLVE_COUNT`` counts solves whose last update landed.
+
+The last update lands 1872 x TAPS + 12 cycles after the last carrier (89,868 at 48 taps), plus at most 15 cycles of frame deferral, against the limit of 1872 x TAPS + 2,000 (91,856).
+
+Echo filter
+===========
+
+Streams
+-------
+
+A received sample is accepted in cycle a when ``rx_valid`` is high, the core is out of reset, and at least 16 cycles have passed since the last accepted received sample (a >= a_prev + 16).
+A reference sample is accepted when ``ref_valid`` is high, the block is ready, and at least 16 cycles have passed since the last accepted reference sample.
+A strobe that comes too early is dropped and counted in ``ERRORS.RX_OVERRUN`` or ``ERRORS.REF_OVERRUN``.
+Received samples are accepted during the clear and pass through unchanged, since the window and the taps are zero then.
+
+Delay line and window
+---------------------
+
+Reference samples are numbered j = 0, 1, 2 from the end of the clear.
+Sample j is written into the delay line at address j mod 256 at the end of the cycle after it is accepted.
+In the next cycle the delay line is read at address (j - (D - 2)) mod 256, with D as it is in that read cycle.
+The value read enters the window at position 0 and every window position moves up by one, the oldest sample leaving.
+That shift lands at the end of cycle x + 4 for a sample accepted in cycle x, unless the frame rule defers it.
+Addresses not yet written since the clear read zero, because the clear wrote zeros and D - 2 is at most 253.
+
+Frames
+------
+
+Each accepted received sample k (accepted in cycle a_k) starts the frame that computes the estimate for received sample k + 2.
+Its slots are cycles a_k + 5 + s for s = 0 to 15.
+In slot s, lane l multiplies window position 16 l + s by tap 16 l + s.
+The lane sums are then reduced into one 31-bit complex accumulator:
+
+    est = sum over t of w_t x x_t,
+    est_re = sum(w_re x_re - w_im x_im), est_im = sum(w_re x_im + w_im x_re),
+
+with the window x and the taps w as they stand in slot 0.
+
+Frame rule.
+A window shift or a tap update or clear whose landing cycle falls in slots 0 to 14 of a frame lands at the end of that frame's slot 15 instead.
+Shifts and updates are each at least 16 cycles apart, so at most one of each is ever held back.
+
+With this rule the frame for received sample k + 2 uses, for tap t, the reference sample
+
+    j = W - 1 + 2 - D - t,
+
+where W is the number of reference samples accepted in cycles up to and including a_k.
+A reference and a received sample that arrive in the same cycle therefore count the reference in W.
+The filter works two samples ahead (L = 2), and D >= 8 makes every j at most W - 1.
+
+Output
+------
+
+The estimate for sample k + 2 is complete before that sample can be accepted (at least 32 cycles after a_k).
+The two estimates in flight are held in a two-entry buffer.
+The first two received samples after reset use an estimate of zero.
+
+Received sample k accepted in cycle a leaves in cycle a + 3 with ``cancel_valid`` high and
+
+    cancel = sat12((rx x 2^10 - est + 2^9) >>> 10)
+
+for each component, which is the received sample minus the estimate, rounded half up and saturated to 12 bits.
+The path is the input register (end of cycle a), the subtract and saturate register (end of a + 1) and the output register at the west edge (end of a + 2).
+``cancel_i`` and ``cancel_q`` keep their last value while ``cancel_valid`` is low.
+
+Control
+=======
+
+The AHB-Lite slave runs on ``hclk`` and holds no configuration.
+Every access that reaches the core crosses in one four-phase request and acknowledge handshake, with address, direction and write data held stable until the acknowledge.
+The request and the held fields are cleared only by the core reset (synchronized into ``hclk``), never by the AHB reset, so an AHB reset can neither clear a field that the core is capturing nor raise a request that nobody made.
+The register map, the responses and their timing are in :doc:`interface`.
+
+Resets
+======
+
+``core_rst_n`` asserts asynchronously and is released into ``core_clk`` by a two-stage synchronizer.
+Let R0 be the first cycle after the release (the second rising edge at which ``core_rst_n`` is sampled high ends cycle R0 - 1).
+During cycles R0 to R0 + 255 the block writes zero into word (cycle - R0) of the delay line and of the four history banks.
+From cycle R0 + 256 the block is ready (``STATUS.READY``) and accepts carriers and reference samples.
+
+A core reset alone returns every register, the taps, the window, the mask and the TMCC state to their reset values, drops any outstanding crossing request, and ends every AHB access that is waiting or arrives while it lasts with an ERROR response.
+It does not clear the twiddle table, so software reloads the table only after power-up.
+
+``hreset_n`` resets the AHB protocol state only.
+Its assertion is taken synchronously, two ``hclk`` edges late, through a two-flop copy of ``hreset_n``, and its release is immediate, so a transfer in the first cycle after the release is taken.
+An AHB reset alone leaves the core running with its configuration and taps.
+An access that had already raised its request completes once in the core, and its response is lost with the bus reset.
+
+Both resets must be held for at least four cycles of their own clock.
+``test_mode`` bypasses the reset synchronizer, so that ``core_rst_n`` drives the reset of every core flop directly in test.
+
+Pass-through
+============
+
+``bus_in_valid`` and ``bus_in_data`` pass to ``bus_out_valid`` and ``bus_out_data`` through exactly two flop stages, so a transfer in cycle n leaves in cycle n + 2.
+Both stages are reset to zero by the core reset, and no transfer passes while the core is in reset.
+
+Throughput and latency
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Requirement
+     - Design
+   * - Sample throughput
+     - one sample per 16 cycles (one per 16.4 at 512/63 MS/s)
+     - TAPS/16 lanes of 16 slots each
+   * - Sample latency
+     - at most 3 cycles
+     - exactly 3 cycles
+   * - Tap update
+     - 1872 x TAPS + 2,000 cycles after the last carrier (91,856 at 48)
+     - 1872 x TAPS + 12, plus at most 15 cycles of frame deferral
+   * - Pass-through
+     - exactly two flop stages
+     - two stages
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - 7.5 ns
+     - 40 ns
+     - 200 ps and 50 ps
+   * - ``hclk``
+     - 20 ns
+     - 40 ns
+     - 500 ps and 50 ps
+
+The clocks are asynchronous.
+The sign-off modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
+Full scan uses mux-D scan flops on eight ``core_clk`` chains and one ``hclk`` chain (``scan_in[8:0]``, ``scan_out[8:0]``), stitched by placement.
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate`` with the test enable on ``scan_en``.
+They gate the window, the tap registers, the solver and the TMCC store.
+
+Memories
+========
+
+All six macros are clocked by ``core_clk``, with their BIST inputs tied inactive and ``A_DLY`` tied high.
+Read data leave the macro about 5.15 ns after the clock edge at the slow corner, so every read is captured in a register placed at the macro's pins with no logic in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words used
+     - Contents
+   * - ``u_history_bank0`` to ``3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 234
+     - two pilots per word
+   * - ``u_twiddle_table``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256
+     - quarter-wave table
+   * - ``u_delay_line``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256
+     - reference samples, 12-bit I in bits 11:0 and Q in bits 27:16
