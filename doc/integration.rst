@@ -1,0 +1,83 @@
+=================
+Integration notes
+=================
+
+``loop_canceller`` is a flat hard block for one ISDB-T gap-filler chip.
+It sits between the demodulator on its west side and the transmit-path remodulator on its east side.
+This chapter states what the chip must provide and what it receives.
+
+Connections
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Chip-level rule
+   * - Carrier stream
+     - west
+     - The demodulator's FFT output after cancellation, before equalization, Mode 3, carriers of a symbol in ascending index order, at most one per cycle. Carrier 5616 must be sent, because it starts the solve. A unit-gain channel should give scattered pilots of magnitude near 5461.
+   * - Carrier bus
+     - west in, east out
+     - Crosses the block with two cycles of latency and no logic.
+   * - Received samples
+     - north
+     - One sample at most every 16 ``core_clk`` cycles. At 512/63 MS/s and 133.33 MHz the mean interval is 16.4 cycles, so intervals of 16 and 17 alternate.
+   * - Reference samples
+     - east
+     - The remodulator's transmit samples, at the same rate, at most one every 16 cycles. The strobe may keep any phase to the received strobe, and may start long after it.
+   * - Cancelled samples
+     - west
+     - Three cycles after each received sample.
+   * - AHB-Lite
+     - south
+     - 32-bit slave, word transfers only, 4 KB of address space.
+
+Software
+========
+
+After power-up, software waits for ``STATUS.READY``, writes the twiddle table (256 words, c = round(8191 cos(2 pi i / 1024)) in bits 13:0 and s = round(8191 sin(2 pi i / 1024)) in bits 29:16), sets ``LOOP_DELAY``, ``PATH_DELAY`` and ``STEP``, and then sets ``CONTROL.SOLVER_ENABLE``.
+
+``LOOP_DELAY`` (D) is the coupling delay, in samples, of tap 0.
+The filter covers delays D to D + TAPS - 1.
+``PATH_DELAY`` (P) is the delay, in samples, from a cancelled sample leaving the block to the remodulator's copy of it entering as a reference sample, including the demodulator, the remodulator and any fixed pipeline between them.
+A wrong P makes the solver look for the echo at the wrong delay, and the taps then do not converge.
+
+To reload the table, software clears ``SOLVER_ENABLE``, waits for ``STATUS.SOLVE_BUSY`` to read 0, writes the table and sets the enable again.
+A core reset does not clear the table.
+
+Clocks and resets
+=================
+
+``core_clk`` runs at 133.33 MHz and ``hclk`` at 50 MHz.
+The two are asynchronous and cross only inside the block.
+In scan shift both run at 25 MHz.
+
+``core_rst_n`` may assert at any time and is synchronized inside.
+``hreset_n`` must be released synchronously to ``hclk`` (its release is timed as an input with the AHB budget).
+Both must stay low for at least four cycles of their own clock.
+A core reset ends any waiting AHB access with ERROR.
+An AHB reset leaves the canceller running.
+
+Test
+====
+
+``test_mode`` high bypasses the core reset synchronizer, so that ``core_rst_n`` resets every core flop directly.
+``scan_en`` high selects shift on every scan flop and opens every clock gate.
+There are eight ``core_clk`` chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and one ``hclk`` chain (``scan_in[8]`` to ``scan_out[8]``).
+Both inputs must be low in operation.
+
+Power
+=====
+
+The block's supply pins are the TopMetal1 stripes of VDD and VSS.
+TopMetal2 is left to the chip.
+The static drop limit of 3% per rail is shared between the block and the chip grid above it, since their drops add.
+The chip must strap TopMetal2 across the block's TopMetal1 stripes at the pitch given with the hand-off views, at which the block's own drop was measured.
+
+Hand-off views
+==============
+
+The top-level owner receives the GDS, the LEF abstract, the final netlist, the SPEF, Liberty timing models at the slow and fast corners, and the SDC of each mode, all from the run that signs the block off.
+``make handoff`` builds them into ``build/handoff``.
