@@ -90,7 +90,7 @@ Formats
    * - Received, reference and cancelled samples
      - signed 12-bit I and Q
    * - Filter accumulator
-     - signed 31 bits per component
+     - signed 31 bits per component, enough for 64 taps
 
 Carrier intake
 ==============
@@ -282,7 +282,9 @@ Write timing
 
 A pilot accepted in cycle c is written at the end of cycle c + 4.
 When the solver reads the same bank at the end of cycle c + 4, the pilot is written at the end of cycle c + 5 instead.
-Pilots are at least 12 carriers apart, so a deferred write never meets another.
+A pilot whose write cycle is taken by a deferred pilot write is written one cycle later.
+Scattered pilots are 12 carriers apart, so a stream that carries every carrier, or every carrier between two pilots, never delays a pilot more than once.
+Pilots must be accepted at least two cycles apart, and a stream of pilots closer than that may lose pilots.
 
 Tap solver
 ==========
@@ -294,7 +296,7 @@ A solve is requested by an accepted carrier with index 5616 in cycle c_L.
 It starts when ``CONTROL.SOLVER_ENABLE`` is 1 in cycle c_L + 1 and no solve is in progress in that cycle.
 A request that finds a solve in progress is dropped and counted in ``ERRORS.SOLVE_OVERRUN``.
 A request while the solver is disabled is ignored.
-A solve is in progress from cycle c_L + 1 until the cycle in which its last tap update lands.
+A solve is in progress from cycle c_L + 1 until the cycle in which its last tap update lands, or, when the solver is disabled first, until the cycle before the first cycle in which the enable is 0.
 
 At the end of cycle c_L + 3 the solver takes a snapshot of the loop delay D, the path delay P, the step m and the coherent-segment mask.
 Register writes and mask changes after that affect only later solves.
@@ -351,7 +353,7 @@ An update lands only when ``CONTROL.SOLVER_ENABLE`` is 1 in its landing cycle.
 The first cycle in which the enable is 0 ends the solve, and no later update of that solve lands.
 ``STATUS.SOLVE_COUNT`` counts solves whose last update landed.
 
-The last update lands 1872 x TAPS + 12 cycles after the last carrier (89,868 at 48 taps), plus at most 15 cycles of frame deferral, against the limit of 1872 x TAPS + 2,000 (91,856).
+The last update lands 1872 x TAPS + 12 cycles after the last carrier (59,916 at 32 taps), plus at most 15 cycles of frame deferral, against the limit of 1872 x TAPS + 2,000 (61,904).
 
 Echo filter
 ===========
@@ -463,7 +465,7 @@ Throughput and latency
      - at most 3 cycles
      - exactly 3 cycles
    * - Tap update
-     - 1872 x TAPS + 2,000 cycles after the last carrier (91,856 at 48)
+     - 1872 x TAPS + 2,000 cycles after the last carrier (61,904 at 32)
      - 1872 x TAPS + 12, plus at most 15 cycles of frame deferral
    * - Pass-through
      - exactly two flop stages

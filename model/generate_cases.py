@@ -259,7 +259,7 @@ def workload():
     for n, address in enumerate((lc.STATUS, lc.TMCC_MASK, lc.TMCC_LAYERS, lc.LOOP_DELAY, lc.PATH_DELAY,
                                  lc.STEP, lc.ERRORS, lc.CONTROL)):
         case.read(first + 1872 * (2 + 3 * n) + 936, address)
-    for t in (0, 2, 7, 30, 47):
+    for t in (0, 2, 7, 30, 31):
         case.read(first + 1872 * (t + 1) + 936, lc.TAP + 4 * t)
 
     c_last = case.pilot_symbol(50000, pilots, late=(lc.LAST_PILOT, 104000))
@@ -320,7 +320,7 @@ def expect_errors(name, word):
 def pairing(name, seed, ref_offset, ref_first):
     case = Case(name, 202)
     c_last, _ = preamble(case, 24, 300, 1, {300 + 24 + 0: 0.3, 300 + 24 + 1: -0.2 + 0.1j,
-                                            300 + 24 + 9: 0.1 - 0.15j, 300 + 24 + 40: 0.12j})
+                                            300 + 24 + 9: 0.1 - 0.15j, 300 + 24 + 30: 0.12j})
     end = c_last + 4 + lc.PASS_CYCLES * lc.TAPS + 4000
     values = np.random.default_rng(seed)
     count = end // 16
@@ -329,7 +329,7 @@ def pairing(name, seed, ref_offset, ref_first):
     case.samples(0, count, values=rx)
     first = (ref_first + 15) // 16
     case.samples(16 * first + ref_offset, count - first, kind=KIND_REF, values=ref)
-    for t in (0, 1, 9, 40):
+    for t in (0, 1, 9, 30):
         case.read(c_last + 4 + lc.PASS_CYCLES * (t + 1) + 936, lc.TAP + 4 * t)
     case.checks = [expect_errors(name, 0)]
     return case
@@ -387,7 +387,7 @@ def filter_limits():
         ref_extra.append(base + 6 + 15)
 
     # saturated taps read back
-    for t in (0, 1, 11, 38):
+    for t in (0, 1, 11, 29):
         case.read(quiet - 1500 + 40 * t, lc.TAP + 4 * t)
 
     # tap clear while samples stream, landing in the last slot of one frame
@@ -470,7 +470,7 @@ def solve_collisions():
     case.write(x + 800, lc.PATH_DELAY, 60)
     case.read(x + 1200, lc.STEP)
     case.read(read_cycle(0, 32) + 900, lc.STATUS)
-    for t in (4, 5, 9, 10, 13, 14, 17, 18, 30, 31, 47):
+    for t in (4, 5, 9, 10, 13, 14, 17, 18, 29, 30, 31):
         case.read(first + lc.PASS_CYCLES * (t + 1) + 936, lc.TAP + 4 * t)
 
     # solve 2 with the new settings, disabled after 20 passes

@@ -5,7 +5,7 @@ from collections import deque
 
 import numpy as np
 
-TAPS = 48
+TAPS = 32
 LAST_CARRIER = 5616
 LAST_PILOT = 5613
 ENTRIES = 1872
@@ -272,7 +272,11 @@ class LoopCanceller:
 
     def busy(self, cycle):
         s = self.solve
-        return s is not None and s.request + 1 <= cycle and (s.end is None or cycle <= s.end)
+        if s is None or cycle < s.request + 1:
+            return False
+        if s.end is None:
+            return True
+        return cycle < s.end if s.aborted else cycle <= s.end
 
     # stimulus
 

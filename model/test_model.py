@@ -125,11 +125,11 @@ def register_reset_values():
     model = lc.LoopCanceller()
     model.advance(300)
     got = {a: model.register_value(a) for a in gc.FINAL_REGISTERS}
-    want = {lc.CONFIG: 0x330, lc.CONTROL: 0, lc.LOOP_DELAY: 8, lc.PATH_DELAY: 0, lc.STEP: 3,
+    want = {lc.CONFIG: lc.TAPS // 16 << 8 | lc.TAPS, lc.CONTROL: 0, lc.LOOP_DELAY: 8, lc.PATH_DELAY: 0, lc.STEP: 3,
             lc.STATUS: 1, lc.ERRORS: 0, lc.TMCC_MASK: 0, lc.TMCC_LAYERS: 0}
     expect(got == want, str(got))
     expect(model.tap_words() == [0] * lc.TAPS, 'taps not zero')
-    print('  reset values of the 9 registers and 48 taps match')
+    print('  reset values of the 9 registers and %d taps match' % lc.TAPS)
 
 
 # tmcc
@@ -257,10 +257,10 @@ def mask_change_zeroes_layer():
     want = [(sat(a, 12), sat(b, 12)) for a, b in masked]
     expect(got == want, 'taps differ from the masked reference')
     differing = sum(a != b for a, b in zip(masked, unmasked))
-    expect(differing > 40, 'layer B made no difference')
+    expect(differing > lc.TAPS * 5 // 6, 'layer B made no difference')
     expect(model.completed_solves()[0][0] == c_last, 'solve not started by the last carrier')
-    print('  layer B turned to DQPSK: mask 0x%04x, all 48 taps equal the reference without its '
-          'entries, %d of 48 differ from one with them' % (mask, differing))
+    print('  layer B turned to DQPSK: mask 0x%04x, all %d taps equal the reference without its '
+          'entries, %d of %d differ from one with them' % (mask, lc.TAPS, differing, lc.TAPS))
 
 
 def visibility_run(write_offset, half):
