@@ -1,0 +1,108 @@
+include tools/tools.mk
+
+TAPS ?= 32
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build/flow
+SIGNOFF_CONFIG := signoff/loop_canceller.toml
+RTL_FILES := $(shell cat rtl/files.f)
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+
+NETLIST := $(BUILD)/synth/loop_canceller.v
+FLOORPLAN := $(BUILD)/1_floorplan
+GRID := $(BUILD)/2_grid
+SCAN := $(BUILD)/3_scan
+PLACED := $(BUILD)/4_placed
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-fails equivalence equivalence-synth equivalence-placed picture clean-flow
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN).odb
+place: $(PLACED).odb
+
+# Each stage reruns only when the content of its inputs changes: the hash file is
+# rewritten, and so made newer, only when the sums or the stage's settings differ.
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAGE_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+$(BUILD)/synth.hash: rtl/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
+$(BUILD)/synth.hash: STAGE_SETTINGS = TAPS=$(TAPS)
+$(NETLIST): $(BUILD)/synth.hash
+	$(call synth_run,$(BUILD)/synth,$(TAPS),rtl/files.f,constraints/func.sdc) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
+
+# layout stage: $(call stage,SCRIPT,INPUT_DB,OUTPUT)
+stage = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=constraints/func.sdc $(if $(2),FLOW_INPUT_DB=$(2)) \
+	FLOW_OUTPUT=$(3) $(call layout_run,$(1)) > $(3).log 2>&1 || (tail -30 $(3).log; false)
+
+$(BUILD)/floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
+$(FLOORPLAN).odb: $(BUILD)/floorplan.hash
+	$(call stage,flow/floorplan.tcl,,$(FLOORPLAN))
+
+$(BUILD)/grid.hash: flow/grid.tcl $(FLOW_COMMON) $(FLOORPLAN).odb
+$(GRID).odb: $(BUILD)/grid.hash
+	$(call stage,flow/grid.tcl,$(FLOORPLAN).odb,$(GRID))
+
+$(BUILD)/scan.hash: flow/scan.tcl $(FLOW_COMMON) $(GRID).odb
+$(SCAN).odb: $(BUILD)/scan.hash
+	$(call stage,flow/scan.tcl,$(GRID).odb,$(SCAN))
+
+$(BUILD)/place.hash: flow/place.tcl $(FLOW_COMMON) $(SCAN).odb
+$(PLACED).odb: $(BUILD)/place.hash
+	$(call stage,flow/place.tcl,$(SCAN).odb,$(PLACED))
+
+# constraints and taps before routing, on the placed layout
+early: $(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+# floorplan and scan targets on the placed layout, and once on a layout that must fail
+check-floorplan: $(PLACED).odb
+	CHECK_DEF=$(PLACED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO" $(BUILD)/check_floorplan.log; exit $$status
+check-floorplan-fails: $(PLACED).odb
+	CHECK_DEF=$(PLACED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=tests/cases/floorplan_wrong_settings.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_wrong_settings.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL utilization" $(BUILD)/check_wrong_settings.log
+	grep -q "^FAIL signal layers" $(BUILD)/check_wrong_settings.log
+	CHECK_INPUT_DEF=$(PLACED).def CHECK_OUTPUT_DEF=$(BUILD)/port_on_wrong_edge.def \
+	  openroad -exit -no_splash tests/cases/port_on_wrong_edge.tcl > $(BUILD)/port_on_wrong_edge.log 2>&1
+	CHECK_DEF=$(BUILD)/port_on_wrong_edge.def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_wrong_edge.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL ports: .*rx_valid (not on the north edge)" $(BUILD)/check_wrong_edge.log
+	@echo "check-floorplan-fails: the check failed on both bad inputs, as it must"
+
+# equivalence of the synthesized and the placed netlist with the RTL
+equivalence: equivalence-synth equivalence-placed
+EQUIVALENCE := $(realpath build)/flow/equivalence
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+equivalence-synth: $(NETLIST)
+	rm -rf $(EQUIVALENCE)/synth && mkdir -p $(EQUIVALENCE)/synth/in
+	cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(NETLIST) $(SLOW_LIBS) $(EQUIVALENCE)/synth/in/
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/synth/in/stages
+	cp tools/equivalence_synth.yaml $(EQUIVALENCE)/synth/job.yaml
+	$(call equivalence_run,$(EQUIVALENCE)/synth,job.yaml) > $(CURDIR)/$(BUILD)/equivalence_synth.log 2>&1 || (tail -30 $(CURDIR)/$(BUILD)/equivalence_synth.log; false)
+equivalence-placed: $(PLACED).odb
+	rm -rf $(EQUIVALENCE)/placed && mkdir -p $(EQUIVALENCE)/placed/in
+	$(call reference_run,$(EQUIVALENCE)/placed/in/reference.v,$(TAPS),rtl/files.f,$(SLOW_LIBS)) > $(BUILD)/reference_placed.log 2>&1
+	FLOW_INPUT_DB=$(PLACED).odb FLOW_OUTPUT=$(EQUIVALENCE)/placed/in/loop_canceller.v \
+	  $(call layout_run,scripts/functional_netlist.tcl) > $(BUILD)/functional_netlist.log 2>&1
+	cp $(SLOW_LIBS) $(EQUIVALENCE)/placed/in/
+	cp tools/equivalence_placed.yaml $(EQUIVALENCE)/placed/job.yaml
+	$(call equivalence_run,$(EQUIVALENCE)/placed,job.yaml) > $(CURDIR)/$(BUILD)/equivalence_placed.log 2>&1 || (tail -30 $(CURDIR)/$(BUILD)/equivalence_placed.log; false)
+
+# picture of the placed layout
+picture: $(PLACED).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=build/placed.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	cp build/placed.png $(BUILD)/placed.png
+
+clean-flow:
+	rm -rf $(BUILD)/*.hash $(BUILD)/[1-4]_*

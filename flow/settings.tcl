@@ -1,0 +1,68 @@
+# kit: the flow platform's views, which sign-off reads too, and the kit's Liberty for the SRAMs, since
+# the platform's copies give the read data's load limit in farads where the unit is pF
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/$bank_master.lef $kit/sg13g2_sram/lef/$table_master.lef]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${table_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib $kit/sg13g2_sram/lib/${table_master}_fast_1p32V_m55C.lib]
+set site CoreSite
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_decap_* sg13g2_fill_*}
+
+# floorplan
+# the core is sized from the synthesized cells, counted at their scan size, plus the macros
+set utilization 0.46
+set aspect 1.6
+# die margins on the site and row grid
+set core_margin_x 12.0
+set core_margin_y 11.34
+set macro_halo 15.0
+set bank_gap 30.0
+# twiddle table centre as a share of the bank span and of the core height
+set table_x_share 0.5
+set table_y_share 0.62
+# delay line top as a share of the core height, flush with the east edge
+set delay_top_share 0.80
+# carrier bus band centre and height; each stage box is as wide as its scan flops need at this density
+set bus_band_share 0.34
+set bus_band_height 150.0
+set bus_stage_density 0.5
+# echo filter box: from this share of the core width to the east edge, above the bus band
+set echo_filter_x_share 0.50
+# carrier intake box (TMCC decoder and pilot extractor) at the west edge above the band, sized for this density
+set intake_density 0.6
+# depth of the box in front of each SRAM's pins, beyond its halo, that holds the read capture registers
+set capture_depth 15.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# grid
+set rail_width 0.44
+# Metal5 straps run along the rails, so each sits midway between two rails (13.23 um is 3.5 rows)
+# and is narrow enough to leave the rails' stacked vias to TopMetal1 clear
+set core_strap_width 1.8
+set core_strap_pitch 75.6
+set core_strap_offset 13.23
+set core_strap_spacing 36.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 37.8
+set macro_strap_width 2.0
+set macro_strap_pitch 22.0
+set macro_strap_offset 4.0
+set macro_grid_halo 5.0
+
+# scan
+set core_chain_count 8
+set scan_enable_port scan_en
+set scan_strip_height 30.0
+
+# placement
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set max_wire_length 800

@@ -1,0 +1,7 @@
+# the placed netlist without the scan outputs, which the RTL ties low
+read_db $::env(FLOW_INPUT_DB)
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $::env(FLOW_OUTPUT)
