@@ -141,6 +141,7 @@ module echo_filter #(
 
   sram_256x32 u_delay_line (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (delay_enable),
     .write      (delay_write),
     .address    (delay_address),

@@ -124,6 +124,7 @@ module pilot_history (
 
   sram_256x64 u_history_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -134,6 +135,7 @@ module pilot_history (
 
   sram_256x64 u_history_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -144,6 +146,7 @@ module pilot_history (
 
   sram_256x64 u_history_bank2 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
@@ -154,6 +157,7 @@ module pilot_history (
 
   sram_256x64 u_history_bank3 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),

@@ -1,5 +1,6 @@
 module sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -31,8 +32,12 @@ module sram_256x32 (
   );
 
   // capture register at the macro pins
-  always_ff @(posedge clk) begin
-    read_data <= macro_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_data;
+    end
   end
 
 endmodule

@@ -90,6 +90,7 @@ module twiddle_generator (
 
   sram_256x32 u_twiddle_table (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),
