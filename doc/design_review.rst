@@ -89,5 +89,5 @@ A cover marked "open" has not been run yet.
    * - R15
      - An AHB reset that fell just before an ``hclk`` edge could let the request flop capture a new request while some held data flops loaded the new value and others kept the old one, so the core wrote a mixed value.
      - medium
-     - The AHB state is reset synchronously by ``hreset_n`` OR its two-flop copy (active low), so assertion is synchronous and release stays immediate. Minimum reset length four ``hclk`` cycles.
+     - The AHB state is reset synchronously by ``hreset_n`` OR its two-flop copy (active low), so assertion is synchronous and release stays immediate, and no enable of the crossing depends on ``hreset_n`` falling. Minimum reset length four ``hclk`` cycles. Still open: a write whose first data cycle ends in the two cycles before the reset takes effect is performed with whatever ``ahb_hwdata`` holds then, so a master that clears its write data asynchronously at reset can still have a mixed value written. Holding the request back until the two-flop copy has confirmed that no reset fell would close this at two ``hclk`` cycles per access, and is not built.
      - bench run ``resets``
