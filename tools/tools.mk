@@ -12,3 +12,7 @@ layout_run = laypnr -threads $(LAYOUT_THREADS) -exit $(1)
 
 # equivalence, run in the job's own folder: $(call equivalence_run,FOLDER,JOB)
 equivalence_run = cd $(1) && eqcheck --config $(2)
+
+# four-state simulation: $(call four_state_run,TOP,FILE_LIST,PLUSARGS)
+SIM_THREADS ?= 4
+four_state_run = poppy sim --threads $(SIM_THREADS) -f $(2) --top $(1) $(3)
