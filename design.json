@@ -69,7 +69,8 @@
       "+test=ahb_protocol",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=history"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,6 +57,7 @@ In scan shift both run at 25 MHz.
 ``core_rst_n`` may assert at any time and is synchronized inside.
 ``hreset_n`` must be released synchronously to ``hclk`` (its release is timed as an input with the AHB budget).
 Both must stay low for at least four cycles of their own clock.
+An AHB master that is reset in the data phase of a write must keep ``ahb_hwdata`` at the write's data for two ``hclk`` edges after ``hreset_n`` falls, since the slave may still pass that write to the core.
 A core reset ends any waiting AHB access with ERROR.
 An AHB reset leaves the canceller running.
 

@@ -226,8 +226,9 @@ An access that starts after that waits, if need be, until the core is out of res
 ``hreset_n`` resets the AHB protocol state synchronously, two ``hclk`` edges after it falls, and releases it at the first edge at which it is high again, so a transfer in the first cycle after the release is taken.
 The crossing keeps running through an AHB reset: an access whose request was raised is performed once in the core and its handshake completes, while its response is lost with the bus.
 A transfer that starts after the release waits until that handshake has completed.
-Because the AHB reset takes effect two edges late, a write whose first data-phase cycle ends within those two edges still raises its request, with the write data that ``ahb_hwdata`` holds at the end of that cycle.
-A master that changes ``ahb_hwdata`` when it is reset therefore has that value written, and one that changes it asynchronously can have a mixture of old and new bits written.
+Because the AHB reset takes effect two edges late, a write whose request is raised within those two edges is still performed, with the value that ``ahb_hwdata`` holds at the edge that raises the request.
+The master must therefore keep ``ahb_hwdata`` at the write's data until two ``hclk`` edges after ``hreset_n`` falls.
+A master that changes it earlier has that value written, and one that changes it asynchronously close to the edge can have a mixture of old and new bits written.
 
 Both resets must be held low for at least four cycles of their own clock.
 

@@ -1,0 +1,91 @@
+# Testbench: every run in Verilator as sign-off builds it, and a short four-state run.
+# The four-state simulator's command line is four_state_run in tools/tools.mk.
+
+PDK_ROOT ?= /opt/pdk
+BENCH_BUILD := build/tb
+BENCH_TOP := tb_loop_canceller
+BENCH_PERIOD_NS := 7.5
+BENCH_THREADS ?= 4
+BENCH_FILES := tb/tb_pkg.sv tb/tb_ahb_master.sv tb/tb_loop_canceller.sv
+BENCH_INCLUDES := tb/tb_checks.svh tb/tb_drive.svh tb/tb_case.svh tb/tb_carriers.svh tb/tb_runs.svh
+BENCH_RUNS := workload solve_collisions pairing_phase_a pairing_phase_b reference_late filter_limits \
+	tmcc_change ahb_protocol reset_core reset_ahb reset_release history
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_RTL := $(shell grep -v '^[+/#]' rtl/files.f)
+BENCH_SIM := $(BENCH_BUILD)/obj/tb_sim
+
+# the run and the expectation that +inject_error turns wrong in it
+BENCH_INJECT := workload:1 workload:2 workload:3 workload:4 solve_collisions:1 pairing_phase_a:1 \
+	pairing_phase_b:1 reference_late:1 filter_limits:1 tmcc_change:3 ahb_protocol:5 reset_core:5 \
+	reset_ahb:5 reset_ahb:7 reset_release:1 history:5
+
+ifndef four_state_run
+include tools/tools.mk
+endif
+
+.PHONY: bench bench-inject bench-four-state
+
+$(BENCH_SIM): $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL) rtl/files.f tb.mk
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -Itb \
+		--top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/obj -o tb_sim \
+		$(BENCH_MODELS) -f rtl/files.f $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+		|| (grep -A3 '%Error' $(BENCH_BUILD)/build.log | head -30; false)
+
+# a run passes when its last line before the simulator's own report is BENCH PASS
+bench: $(BENCH_SIM)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		start=$$(date +%s%N); \
+		$(BENCH_SIM) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
+		status=$$?; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		last=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$run.log; then \
+			printf '%-18s pass  %6d ms\n' $$run $$milliseconds; \
+		else \
+			printf '%-18s FAIL  %6d ms  (%s)\n' $$run $$milliseconds $(BENCH_BUILD)/$$run.log; \
+			failed=1; \
+		fi; \
+	done; \
+	grep -h '^FIGURE' $(BENCH_BUILD)/workload.log; \
+	exit $$failed
+
+# every run must count one more error once one of its expected values is wrong
+bench-inject: $(BENCH_SIM)
+	@failed=0; \
+	for item in $(BENCH_INJECT); do \
+		run=$${item%%:*}; kind=$${item##*:}; \
+		$(BENCH_SIM) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.clean.log 2>&1; \
+		$(BENCH_SIM) +test=$$run +inject_error=$$kind +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.inject$$kind.log 2>&1; \
+		clean=$$(sed -n 's/^\([0-9]*\) errors,.*/\1/p' $(BENCH_BUILD)/$$run.clean.log); \
+		injected=$$(sed -n 's/^\([0-9]*\) errors,.*/\1/p' $(BENCH_BUILD)/$$run.inject$$kind.log); \
+		if [ -n "$$clean" ] && [ -n "$$injected" ] && [ $$injected -gt $$clean ] \
+				&& grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$run.inject$$kind.log; then \
+			printf '%-18s inject %s  fails as it should (%s errors, %s without)\n' $$run $$kind $$injected $$clean; \
+		else \
+			printf '%-18s inject %s  NOT CAUGHT (%s errors, %s without)\n' $$run $$kind "$$injected" "$$clean"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+$(BENCH_BUILD)/four_state.f: rtl/files.f tb.mk
+	@mkdir -p $(@D)
+	@{ echo +define+FUNCTIONAL; echo +incdir+tb; \
+		for file in $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES); do echo $$file; done; } > $@
+
+# control outputs known after each reset alone, in four states
+bench-four-state: $(BENCH_BUILD)/four_state.f $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL)
+	$(if $(four_state_run),,$(error tools/tools.mk has no four_state_run))
+	@$(call four_state_run,$(BENCH_TOP),$(BENCH_BUILD)/four_state.f,+test=xprop +period_ns=$(BENCH_PERIOD_NS)) \
+		> $(BENCH_BUILD)/four_state.log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v 'warning' $(BENCH_BUILD)/four_state.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "four-state run: pass"; \
+	else tail -n 20 $(BENCH_BUILD)/four_state.log; echo "four-state run: FAIL"; exit 1; fi
