@@ -15,13 +15,21 @@ FLOORPLAN := $(BUILD)/1_floorplan
 GRID := $(BUILD)/2_grid
 SCAN := $(BUILD)/3_scan
 PLACED := $(BUILD)/4_placed
+CLOCKED := $(BUILD)/5_clock
+ROUTED := $(BUILD)/6_route
+FINAL := $(BUILD)/6_final
+HANDOFF := build/handoff
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fails equivalence equivalence-synth equivalence-placed picture clean-flow
+.PHONY: synth floorplan place cts route eco gds handoff picture-routed check-flow-fails early check-floorplan check-floorplan-fails equivalence equivalence-synth equivalence-placed picture clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN).odb
 place: $(PLACED).odb
+cts: $(CLOCKED).odb
+route: $(ROUTED).odb
+eco: $(FINAL).odb
+gds: $(FINAL).gds
 
 # Each stage reruns only when the content of its inputs changes: the hash file is
 # rewritten, and so made newer, only when the sums or the stage's settings differ.
@@ -55,6 +63,57 @@ $(SCAN).odb: $(BUILD)/scan.hash
 $(BUILD)/place.hash: flow/place.tcl $(FLOW_COMMON) $(SCAN).odb
 $(PLACED).odb: $(BUILD)/place.hash
 	$(call stage,flow/place.tcl,$(SCAN).odb,$(PLACED))
+
+$(BUILD)/clock.hash: flow/clock.tcl flow/boxes.tcl flow/report.tcl $(FLOW_COMMON) $(PLACED).odb
+$(CLOCKED).odb: $(BUILD)/clock.hash
+	$(call stage,flow/clock.tcl,$(PLACED).odb,$(CLOCKED))
+
+$(BUILD)/route.hash: flow/route.tcl flow/report.tcl $(FLOW_COMMON) $(CLOCKED).odb
+$(ROUTED).odb: $(BUILD)/route.hash
+	$(call stage,flow/route.tcl,$(CLOCKED).odb,$(ROUTED))
+
+# the last repairs on the routed database; it runs, and writes the final views, also when nothing is left to fix
+$(BUILD)/eco.hash: flow/eco.tcl flow/report.tcl $(FLOW_COMMON) $(ROUTED).odb
+$(FINAL).odb: $(BUILD)/eco.hash
+	$(call stage,flow/eco.tcl,$(ROUTED).odb,$(FINAL))
+
+# GDS merged from the final DEF and the kit's cell and SRAM layouts
+settings_value = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | tclsh)
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(FINAL).def -rd output=$@ -rd layer_map=$(call settings_value,layer_map) \
+	  -rd lefs="$(call settings_value,lef_files)" -rd cells="$(call settings_value,gds_files)" \
+	  -rd pin_datatype=$(call settings_value,pin_datatype) -rd drawing_datatype=$(call settings_value,drawing_datatype) \
+	  > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
+
+# views for the top level, each corner in a session of its own
+handoff: $(FINAL).gds flow/handoff.tcl flow/handoff_sdc.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(FINAL).odb FLOW_OUTPUT=$(HANDOFF)/loop_canceller_$$mode.sdc \
+	    $(call layout_run,flow/handoff_sdc.tcl) > $(BUILD)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(BUILD)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(FINAL).odb \
+	    $(call layout_run,flow/handoff.tcl) > $(BUILD)/handoff_$$corner.log 2>&1 || { tail -20 $(BUILD)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL).gds $(HANDOFF)/loop_canceller.gds
+	ls $(HANDOFF)
+
+# the stage report on open outputs, and the GDS merge without the SRAM layouts, must both fail
+check-flow-fails: $(PLACED).odb $(FINAL).odb
+	FLOW_BUILD=$(BUILD) FLOW_SDC=tests/cases/func_without_cancel_delay.sdc FLOW_INPUT_DB=$(PLACED).odb \
+	  $(call layout_run,tests/cases/stage_report_gap.tcl) > $(BUILD)/stage_report_gap.log 2>&1; test $$? -ne 0
+	grep -q "constraint_gap: constraints leave gaps" $(BUILD)/stage_report_gap.log
+	klayout -zz -r flow/gds.py -rd design=$(FINAL).def -rd output=$(BUILD)/gds_without_srams.gds -rd layer_map=$(call settings_value,layer_map) \
+	  -rd lefs="$(call settings_value,lef_files)" -rd cells="$(filter %stdcell.gds,$(call settings_value,gds_files))" \
+	  -rd pin_datatype=$(call settings_value,pin_datatype) -rd drawing_datatype=$(call settings_value,drawing_datatype) \
+	  > $(BUILD)/gds_without_srams.log 2>&1; test $$? -ne 0
+	grep -q "cells without layout: RM_IHPSG13" $(BUILD)/gds_without_srams.log
+	@echo "check-flow-fails: both bad inputs failed, as they must"
+
+picture-routed: $(FINAL).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(BUILD)/routed.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # constraints and taps before routing, on the placed layout
 early: $(PLACED).odb
@@ -106,3 +165,7 @@ picture: $(PLACED).odb
 
 clean-flow:
 	rm -rf $(BUILD)/*.hash $(BUILD)/[1-4]_*
+
+include model.mk
+include tb.mk
+include signoff.mk

@@ -35,8 +35,13 @@ if {[llength $banks] != 4 || [llength $tables] != 2} {
 set row_height 3.78
 set site_width 0.48
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+set sized_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+set sized_width [expr {$site_width * round($sized_height * $aspect / $site_width)}]
+puts [format "floorplan: %.0f%% of the area gives a core of %.2f x %.2f um" [expr {100 * $utilization}] $sized_width $sized_height]
+
+# the outline is fixed from the RTL freeze on, so later netlists only change the utilization
+lassign $fixed_core core_width core_height
+puts [format "floorplan: starting utilization %.3f in the fixed core" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]

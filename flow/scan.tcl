@@ -175,7 +175,7 @@ foreach column $columns {
 lappend chains [serpentine [dict get $groups hclk] $scan_strip_height]
 
 # stitch: scan_in[k], Q to SCD along the chain, scan_out[k]
-set tie_nets {}
+set scan_out_gate_master [$db findMaster sg13g2_and2_1]
 set index 0
 foreach chain $chains {
     set order [concat {*}$chain]
@@ -198,21 +198,19 @@ foreach chain $chains {
     foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
         [$next findITerm SCD] connect [net_of $previous Q]
     }
-    lappend tie_nets [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect [net_of [lindex $order end] Q]
-    puts "scan: chain $index [dict get $domain [lindex $order 0]] [llength $order] flops"
-    incr index
-}
-
-# remove the ties that held the scan outputs low
-foreach net $tie_nets {
-    if {[$net getBTermCount] > 0} continue
-    foreach iterm [$net getITerms] {
+    # the chain ends on SRAM and window data, unknown until first loaded, so scan_en gates the port:
+    # scan_out stays low in operation, as the RTL ties it
+    set out_net [$scan_out getNet]
+    foreach iterm [$out_net getITerms] {
         set inst [$iterm getInst]
         if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
     }
-    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect [net_of [lindex $order end] Q]
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $out_net
+    puts "scan: chain $index [dict get $domain [lindex $order 0]] [llength $order] flops"
+    incr index
 }
 
 write_db $::env(FLOW_OUTPUT).odb

@@ -17,6 +17,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 
 # the core is sized from the synthesized cells, counted at their scan size, plus the macros
 set utilization 0.46
 set aspect 1.6
+# outline fixed at RTL freeze: the area measured then, at 46% and 1.6:1, gave this core
+set fixed_core {1886.88 1179.36}
 # die margins on the site and row grid
 set core_margin_x 12.0
 set core_margin_y 11.34
@@ -26,15 +28,15 @@ set bank_gap 30.0
 set table_x_share 0.5
 set table_y_share 0.62
 # delay line top as a share of the core height, flush with the east edge
-set delay_top_share 0.80
+set delay_top_share 0.66
 # carrier bus band centre and height; each stage box is as wide as its scan flops need at this density
 set bus_band_share 0.34
 set bus_band_height 150.0
 set bus_stage_density 0.5
 # echo filter box: from this share of the core width to the east edge, above the bus band
-set echo_filter_x_share 0.50
+set echo_filter_x_share 0.40
 # carrier intake box (TMCC decoder and pilot extractor) at the west edge above the band, sized for this density
-set intake_density 0.6
+set intake_density 0.45
 # depth of the box in front of each SRAM's pins, beyond its halo, that holds the read capture registers
 set capture_depth 15.0
 set pin_layer_horizontal Metal3
@@ -64,5 +66,47 @@ set scan_strip_height 30.0
 # placement
 set place_density 0.60
 set signal_layers Metal2-Metal5
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set max_wire_length 800
+
+# clock trees
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_fanout 8
+set clock_max_skew 0.15
+# the SRAM clock pins are clocked this far ahead of the register mean (slow corner), from a tap found
+# within the window below that
+set sram_clock_pin A_CLK
+set sram_clock_buffer sg13g2_buf_8
+set sram_lead 0.7
+set sram_tap_window 0.3
+set hold_margin 0.1
+# reset tree: buffer per level from the trunk down, the largest group that one buffer drives, and the
+# repeater spacing from the select to the trunk
+set reset_buffer_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
+set reset_leaf_fanout 8
+set reset_repeater_spacing 400.0
+# new cells join a placement box only while its cells fill less than this share of it
+set box_fill_limit 0.75
+set pin_buffer sg13g2_buf_4
+
+# routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extraction: the platform's rules for the flow's own timing, the kit's maximum and minimum rules for the
+# slow and fast hand-off views
+set extraction_rules $platform/rcx_patterns.rules
+set corner_rules [dict create \
+    slow $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules \
+    fast $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules]
+
+# gds
+set layer_map $platform/sg13g2.map
+set gds_files [list $platform/gds/sg13g2_stdcell.gds $platform/gds/$bank_master.gds $kit/sg13g2_sram/gds/$table_master.gds]
+set pin_datatype 2
+set drawing_datatype 0
+
+# eco
+set eco_electrical_margin 10

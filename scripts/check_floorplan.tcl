@@ -258,7 +258,7 @@ proc scan_sinks {net} {
             set pin [[$iterm getMTerm] getName]
             if {[is_scan_flop $inst] && $pin eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[is_repeater $inst]} {
+            } elseif {[is_repeater $inst] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
                 set out [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
                 if {$out ne "NULL"} { lappend todo $out }
             }

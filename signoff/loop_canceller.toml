@@ -79,3 +79,9 @@ reason = "four-phase acknowledge into hclk"
 scheme = "qualified"
 from = ["u_register_file.read_data", "u_register_file.error"]
 reason = "held beside the acknowledge until the request falls"
+
+# AHB-Lite htrans[0] separates SEQ from NONSEQ and BUSY from IDLE; the slave takes SEQ as NONSEQ and BUSY as IDLE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] is read"

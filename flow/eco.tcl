@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+# parasitics: sign-off's, where a run left them for both corners, else the flow's own extraction
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(FLOW_SPEF_SLOW)] && [info exists ::env(FLOW_SPEF_FAST)]} {
+    read_spef -corner slow $::env(FLOW_SPEF_SLOW)
+    read_spef -corner fast $::env(FLOW_SPEF_FAST)
+    puts "eco: parasitics from $::env(FLOW_SPEF_SLOW) and $::env(FLOW_SPEF_FAST)"
+} else {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/eco_start.spef
+    read_spef $build/eco_start.spef
+}
+stage_report eco_start
+
+# every cell is locked, so that only the cells that the repair adds or resizes can move
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+# slew and load with scan enable and test mode free, whose constant nets show no slew in the functional
+# mode, then setup, then hold with the SRAM margin; the margins cover sign-off's slow extraction, whose
+# capacitance is 12% above the flow's
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+read_sdc $::env(FLOW_SDC)
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+
+# new and resized cells, and the nets on their pins
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+filler_placement $fill_cells
+global_connect
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# incremental detailed routing, which also cures antennas
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+check_placement -verbose -report_file_name $build/eco_placement.rpt
+check_antennas -report_file $build/eco_antennas.rpt
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(FLOW_OUTPUT).spef
+read_spef $::env(FLOW_OUTPUT).spef
+stage_report eco

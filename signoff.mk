@@ -1,0 +1,196 @@
+SCRIPTS_BUILD := build/scripts
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+SIGNOFF_JOBS ?= 8
+FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# the routed layout as sign-off reads it
+FINAL_LAYOUT := $(BUILD)/6_final
+FINAL_NETLIST ?= build/handoff/loop_canceller.v
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails route-ratio route-ratio-fails clock-report clock-report-fails \
+	signoff signoff-scripts ci
+
+# scan shift through every chain: $(call scan_shift,NETLIST,LOG)
+SCAN_NETLIST ?= $(PLACED).v
+SCAN_REPORT ?= $(SCAN).log
+scan_shift = $(if $(four_state_run),,$(error tools/tools.mk has no four_state_run)) \
+	mkdir -p $(SCRIPTS_BUILD)/scan_shift; \
+	lengths=$$(python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(1)) || exit 1; \
+	printf '%s\n' scripts/scan_shift_tb.sv $(1) $(KIT_MODELS) > $(2).f; \
+	$(call four_state_run,scan_shift_tb,$(2).f,$$lengths) > $(2) 2>&1; \
+	status=$$?; grep '^chain\|^SCAN' $(2); \
+	test $$status -eq 0 && test "$$(grep '^SCAN' $(2) | tail -n 1 | cut -c1-9)" = "SCAN PASS"
+
+scan-shift: $(PLACED).odb
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCRIPTS_BUILD)/scan_shift/shift.log)
+
+# one flop of chain 3 bypassed, so the chain comes out one cycle early
+scan-shift-fails: $(PLACED).odb
+	@mkdir -p $(SCRIPTS_BUILD)/scan_shift
+	python3 tests/cases/scan_chain_skip.py $(PLACED).v $(SCRIPTS_BUILD)/scan_shift/skipped.v
+	@if ($(call scan_shift,$(SCRIPTS_BUILD)/scan_shift/skipped.v,$(SCRIPTS_BUILD)/scan_shift/skipped.log)) > /dev/null; then \
+		echo "scan-shift-fails: the shift passed on a broken chain"; exit 1; fi
+	@grep -q '^chain 3: length [0-9]*, measured [0-9]*, [1-9]' $(SCRIPTS_BUILD)/scan_shift/skipped.log
+	@grep -q '^SCAN FAIL: 1 of 9 chains' $(SCRIPTS_BUILD)/scan_shift/skipped.log
+	@grep '^chain 3' $(SCRIPTS_BUILD)/scan_shift/skipped.log
+	@echo "scan-shift-fails: the shift failed on the broken chain, as it must"
+
+# control outputs known after each reset, in the testbench's four-state run on the RTL and on a netlist,
+# where scan_out comes from the last flop of each chain rather than a tie
+FOUR_STATE_NETLIST ?= $(PLACED).v
+FOUR_STATE_GATES := $(SCRIPTS_BUILD)/four_state_netlist
+FOUR_STATE_RUN := +test=xprop +period_ns=7.5
+four-state: $(PLACED).odb
+	$(if $(four_state_run),,$(error tools/tools.mk has no four_state_run))
+	@$(MAKE) --no-print-directory -f tb.mk bench-four-state build/tb/four_state.f; \
+	rtl=$$?; \
+	mkdir -p $(FOUR_STATE_GATES); \
+	{ grep -v '^rtl/' build/tb/four_state.f | grep -v '^tb/'; echo $(FOUR_STATE_NETLIST); grep '^tb/' build/tb/four_state.f; } \
+		> $(FOUR_STATE_GATES)/files.f; \
+	$(call four_state_run,tb_loop_canceller,$(FOUR_STATE_GATES)/files.f,$(FOUR_STATE_RUN)) \
+		> $(FOUR_STATE_GATES)/run.log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v 'warning' $(FOUR_STATE_GATES)/run.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "four-state run on $(FOUR_STATE_NETLIST): pass"; \
+	else grep -m 3 '^ERROR' $(FOUR_STATE_GATES)/run.log; grep '^[0-9]* errors' $(FOUR_STATE_GATES)/run.log; \
+		echo "four-state run on $(FOUR_STATE_NETLIST): FAIL"; status=1; fi; \
+	test $$rtl -eq 0 && test $$status -eq 0
+
+FOUR_STATE_BUILD := $(SCRIPTS_BUILD)/four_state
+four-state-fails:
+	$(if $(four_state_run),,$(error tools/tools.mk has no four_state_run))
+	@$(MAKE) --no-print-directory -f tb.mk build/tb/four_state.f
+	rm -rf $(FOUR_STATE_BUILD) && mkdir -p $(FOUR_STATE_BUILD)
+	cp -r rtl $(FOUR_STATE_BUILD)/rtl
+	patch -s -p1 -d $(FOUR_STATE_BUILD) < tests/cases/four_state_no_reset.patch
+	sed 's#^rtl/#$(FOUR_STATE_BUILD)/rtl/#' build/tb/four_state.f > $(FOUR_STATE_BUILD)/files.f
+	@if ! grep -q '^$(FOUR_STATE_BUILD)/rtl/echo_filter.sv$$' $(FOUR_STATE_BUILD)/files.f; then \
+		echo "four-state-fails: the file list does not take the patched RTL"; exit 1; fi
+	@if $(call four_state_run,tb_loop_canceller,$(FOUR_STATE_BUILD)/files.f,$(FOUR_STATE_RUN)) \
+			> $(FOUR_STATE_BUILD)/run.log 2>&1; then \
+		echo "four-state-fails: the run passed with cancel_valid unreset"; exit 1; fi
+	@grep -q 'unknown control output among cancel_valid' $(FOUR_STATE_BUILD)/run.log
+	@grep -m 1 'unknown control output' $(FOUR_STATE_BUILD)/run.log
+	@echo "four-state-fails: the run failed on the unreset flop, as it must"
+
+# routed length over half-perimeter of the window-to-lane and reduction nets
+ROUTE_DEF ?= $(FINAL_LAYOUT).def
+route_ratio = python3 scripts/route_ratio.py $(1) $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+route-ratio:
+	@mkdir -p $(SCRIPTS_BUILD)/route_ratio
+	@$(call route_ratio,$(ROUTE_DEF)) > $(SCRIPTS_BUILD)/route_ratio/route_ratio.log; \
+		status=$$?; cat $(SCRIPTS_BUILD)/route_ratio/route_ratio.log; exit $$status
+
+# a small layout with one detoured window net, and the placed layout, which has no wires
+route-ratio-fails: $(PLACED).odb
+	@mkdir -p $(SCRIPTS_BUILD)/route_ratio
+	CHECK_SETTINGS=flow/settings.tcl CHECK_OUTPUT_DEF=$(SCRIPTS_BUILD)/route_ratio/detour.def \
+		openroad -exit -no_splash tests/cases/route_ratio_detour.tcl > $(SCRIPTS_BUILD)/route_ratio/detour_build.log 2>&1
+	@if $(call route_ratio,$(SCRIPTS_BUILD)/route_ratio/detour.def) > $(SCRIPTS_BUILD)/route_ratio/detour.log; then \
+		echo "route-ratio-fails: the check passed a detoured net"; exit 1; fi
+	@grep -q '^FAIL window-to-lane: mean' $(SCRIPTS_BUILD)/route_ratio/detour.log
+	@grep -q '^PASS reduction: mean' $(SCRIPTS_BUILD)/route_ratio/detour.log
+	@grep '^FAIL\|^PASS' $(SCRIPTS_BUILD)/route_ratio/detour.log
+	@if $(call route_ratio,$(PLACED).def) > $(SCRIPTS_BUILD)/route_ratio/unrouted.log; then \
+		echo "route-ratio-fails: the check passed a layout without wires"; exit 1; fi
+	@grep -q '^FAIL window-to-lane: [0-9]* of [0-9]* nets have no routed wires' $(SCRIPTS_BUILD)/route_ratio/unrouted.log
+	@grep -q '^FAIL reduction: [0-9]* of [0-9]* nets have no routed wires' $(SCRIPTS_BUILD)/route_ratio/unrouted.log
+	@grep '^FAIL' $(SCRIPTS_BUILD)/route_ratio/unrouted.log
+	@echo "route-ratio-fails: the check failed on the detour and on the unrouted layout, as it must"
+
+# utilization, insertion delay and skew of each clock at both corners, one corner a session
+CLOCK_DB ?= $(FINAL_LAYOUT).odb
+CLOCK_REPORT ?= $(SCRIPTS_BUILD)/clock_report
+clock-report:
+	@mkdir -p $(CLOCK_REPORT)
+	@test -f $(CLOCK_DB) || { echo "clock-report: no $(CLOCK_DB)"; exit 1; }
+	@failed=0; \
+	for corner in slow fast; do \
+		log=$(CLOCK_REPORT)/$$corner.log; \
+		CLOCK_BUILD=$(CLOCK_REPORT) CLOCK_CORNER=$$corner FLOW_INPUT_DB=$(CLOCK_DB) \
+			FLOW_SDC=constraints/func.sdc $(call layout_run,scripts/clock_report.tcl) > $$log 2>&1 || failed=1; \
+		grep -q "^$$corner: utilization" $$log || { tail -n 5 $$log; failed=1; }; \
+	done; \
+	cd $(CLOCK_REPORT); \
+	grep -h '^[a-z]*: utilization' slow.log fast.log; \
+	grep -h -m 1 '^corner' slow.log; \
+	grep -h '^slow \|^fast ' slow.log fast.log; \
+	grep -h '^FAIL' slow.log fast.log; \
+	exit $$failed
+
+# the bus output register clocked late behind four delay cells, on a copy of a clocked database
+CLOCK_LATE := $(SCRIPTS_BUILD)/clock_report_late
+clock-report-fails:
+	@rm -rf $(CLOCK_LATE) && mkdir -p $(CLOCK_LATE)
+	FLOW_INPUT_DB=$(CLOCK_DB) FLOW_OUTPUT=$(CLOCK_LATE)/late.odb \
+		$(call layout_run,tests/cases/clock_register_late.tcl) > $(CLOCK_LATE)/build.log 2>&1
+	@if $(SUBMAKE) clock-report CLOCK_DB=$(CLOCK_LATE)/late.odb CLOCK_REPORT=$(CLOCK_LATE) > $(CLOCK_LATE)/report.log 2>&1; then \
+		echo "clock-report-fails: the report passed a port register clocked late"; exit 1; fi
+	@grep -q '^FAIL slow core_clk: a port register lies' $(CLOCK_LATE)/report.log
+	@grep -q '^FAIL fast core_clk: a port register lies' $(CLOCK_LATE)/report.log
+	@grep '^FAIL [a-z]* core_clk' $(CLOCK_LATE)/report.log
+	@echo "clock-report-fails: the report failed the late register at both corners, as it must"
+
+# every level rebuilt to GDS, the whole sign-off run once, then the project's scripts
+SIGNOFF_STEPS := scan-shift four-state route-ratio clock-report clock-report-fails
+SIGNOFF_LOGS := $(SCRIPTS_BUILD)/signoff
+signoff:
+	$(SUBMAKE) synth floorplan place cts route eco gds handoff
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/run.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/run.status
+	@$(SUBMAKE) signoff-scripts
+
+# the project's scripts on the final layout, with the verdict of the last sign-off run
+signoff-scripts:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=0; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/run.status 2>/dev/null)" = 0 ]; then passed=1; \
+		printf '%-20s %s\n' signoff "$$(tail -n 1 $(SIGNOFF_LOGS)/run.log)"; \
+	else failed=1; \
+		printf '%-20s %s\n' signoff "$$(tail -n 1 $(SIGNOFF_LOGS)/run.log 2>/dev/null || echo 'FAIL, not run')"; fi; \
+	for step in $(SIGNOFF_STEPS); do \
+		log=$(SIGNOFF_LOGS)/$$step.log; \
+		if $(SUBMAKE) $$step SCAN_NETLIST=$(FINAL_NETLIST) FOUR_STATE_NETLIST=$(FINAL_NETLIST) > $$log 2>&1; then \
+			passed=$$((passed + 1)); printf '%-20s pass\n' $$step; \
+		else \
+			failed=$$((failed + 1)); printf '%-20s FAIL  (%s)\n' $$step $$log; \
+			key=$$(echo $$step | tr - _); \
+			grep -q "^$$key " signoff/pending 2>/dev/null || echo "    no row for $$key in signoff/pending"; \
+		fi; \
+		grep -v '^make' $$log | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the checks of every landing
+CI_BUILD := $(SCRIPTS_BUILD)/ci
+ci:
+	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; \
+	step() { \
+		name=$$1; shift; start=$$(date +%s); \
+		if "$$@" > $(CI_BUILD)/$$name.log 2>&1; then \
+			passed=$$((passed + 1)); printf '%-22s pass  %4d s\n' $$name $$(( $$(date +%s) - start )); \
+		else \
+			failed=$$((failed + 1)); printf '%-22s FAIL  %4d s  (%s)\n' $$name $$(( $$(date +%s) - start )) $(CI_BUILD)/$$name.log; \
+			tail -n 15 $(CI_BUILD)/$$name.log | sed 's/^/    /'; \
+		fi; \
+	}; \
+	step signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS); \
+	step place $(SUBMAKE) place; \
+	step equivalence $(SUBMAKE) equivalence; \
+	step signoff-early signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff/early; \
+	step check-floorplan $(SUBMAKE) check-floorplan check-floorplan-fails; \
+	step model-test $(MAKE) --no-print-directory -f model.mk model-test; \
+	step scan-shift-fails $(SUBMAKE) scan-shift-fails; \
+	step four-state-fails $(SUBMAKE) four-state-fails; \
+	step route-ratio-fails $(SUBMAKE) route-ratio-fails; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
