@@ -189,7 +189,9 @@ ci:
 	step signoff-early signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff/early; \
 	step check-floorplan $(SUBMAKE) check-floorplan check-floorplan-fails; \
 	step model-test $(MAKE) --no-print-directory -f model.mk model-test; \
+	step scan-shift $(SUBMAKE) scan-shift; \
 	step scan-shift-fails $(SUBMAKE) scan-shift-fails; \
+	step four-state $(SUBMAKE) four-state; \
 	step four-state-fails $(SUBMAKE) four-state-fails; \
 	step route-ratio-fails $(SUBMAKE) route-ratio-fails; \
 	echo "$$passed passed, $$failed failed"; \

@@ -5,7 +5,6 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
 Rows R12 to R15 come from a second reading of the plan.
-A cover marked "open" has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -20,17 +19,17 @@ A cover marked "open" has not been run yet.
      - The solver's phase ignored the centre carrier. Carrier k is bin k - 2808, so an echo at d = 10 came out of the transform turned by 154 degrees, and about half the taps moved away from the echo at every update.
      - high
      - Phase (3m - 2808) d mod 8192, pass start 5384 d and step 3 d.
-     - model test ``closed_loop`` at D = 8, 64 and 255; every tap compared after each solve in the bench runs ``workload`` and ``solve_collisions``
+     - model tests ``closed_loop_delay_8``, ``_64`` and ``_255`` (20 to 25 dB fall in 30 symbols); every tap compared after each solve in the bench runs ``workload`` and ``solve_collisions``
    * - R2
      - Pairing received and reference samples by counts kept since reset moved the applied delay by one sample after some resets, and failed at power-up, where the reference starts thousands of samples after the received stream.
      - high
      - Pairing by arrival, with the window latched at the arrival of received sample k - 2.
-     - bench runs ``pairing_phase_a``, ``pairing_phase_b``, ``reference_late`` and the reset-release sweep in ``resets``
+     - bench runs ``pairing_phase_a``, ``pairing_phase_b``, ``reference_late`` and ``reset_release``
    * - R3
      - One history read serves entries m and m + 4. A pilot written into the second half of the word between the read and the use of that half was seen by the stated rule but not by the hardware.
      - medium
      - Visibility stated per word read.
-     - bench run ``solve_collisions``
+     - bench runs ``solve_collisions`` and ``history``
    * - R4
      - A throughput figure taken as the mean output interval could not fail, because the output pipe has a fixed latency.
      - medium
@@ -45,7 +44,7 @@ A cover marked "open" has not been run yet.
      - After a one-sided reset the crossing kept stale state: an AHB reset after an odd number of accesses made the core run a phantom access, a reset during a write let the core capture half-cleared fields, and a core reset left a withdrawn request to run after release.
      - high
      - Four-phase handshake owned by the core reset. The AHB reset never touches the request or the held fields. A core-in-reset flag ends every waiting access with ERROR and withdraws it.
-     - bench run ``resets``, each reset alone in every cycle of an outstanding read and write
+     - bench runs ``reset_core`` and ``reset_ahb``, each reset alone in every cycle of an outstanding read and write
    * - R7
      - The twiddle table's single port is read in every cycle of a solve, so an AHB access to it would either stall the bus for up to 674 us or steal cycles until the tap-update limit failed.
      - medium
@@ -55,7 +54,7 @@ A cover marked "open" has not been run yet.
      - With the AHB reset released through a synchronizer, a transfer in the first cycle after ``hreset_n`` rose was dropped with an OKAY response.
      - medium
      - The AHB release is immediate and timed against ``hclk``. The core side defines each port's outcome in the cycles after the core reset.
-     - bench run ``resets``, an access on every port in the first cycle after each reset
+     - bench runs ``reset_core`` and ``reset_ahb``, an access on every port in the first cycle after each reset
    * - R9
      - Read literally, "every input goes to a register first" forbids the address-phase decode that ``ahb_hreadyout`` needs, so IDLE transfers would get wait states.
      - medium
@@ -65,29 +64,29 @@ A cover marked "open" has not been run yet.
      - The SRAM supply pins are Metal4 stripes along the whole macro in two bands, so straps between mirrored macros reached 3 of about 200 stripes, and VDDARRAY! was not named.
      - medium
      - Metal5 straps over the full length of every macro, crossing both bands, VDDARRAY! tied to VDD.
-     - floorplan check (count of Metal4 supply stripes with a via to Metal5), sign-off grid and macros checks (open)
+     - floorplan check (200 of 200 stripes on each bank and 104 of 104 on each 256x32 macro have a via to Metal5), sign-off grid, macros and ir checks on the routed layout
    * - R11
      - The SRAM inputs need about 1.05 ns of hold at the slow corner. Hold repair at the fast corner alone leaves some 600 slow-corner misses.
      - low
      - SRAM clock pins clocked earlier than their registers, hold repaired at both corners.
-     - placed and routed timing at both corners (open)
+     - routed sign-off slack in both modes at the slow, typical and fast corners
    * - R12
      - The solver looked for the echo at the filter delay D + t, but the pilots show it at the full loop delay, which also includes the path P from the cancelled output through the remodulator to the reference input. With P = 100 and an echo at D + t = 60 the solver evaluates 60 and finds nothing.
      - high
      - Register ``PATH_DELAY`` (P). The solver uses (3m - 2808)(P + D + t) and the filter keeps D + t.
-     - model test ``closed_loop`` with the right P (converges) and with P = 0 against a true 100 (does not converge)
+     - model tests ``closed_loop_delay_64`` (converges with the right P) and ``closed_loop_wrong_path_delay`` (P = 0 against a true 100 falls by 0.4 dB)
    * - R13
      - Pilots of a segment that stops being coherent stayed in the history, so each solve kept adding the same frozen result and drove taps to full scale in about 640 symbols.
      - medium
      - The solver counts every entry of a segment that is not in the mask snapshot as zero, and a segment leaves the mask when TMCC says its layer is differential or when it finds no frame for 205 bits.
-     - model test ``mask_change``, bench run ``tmcc_change``
+     - model test ``mask_change_zeroes_layer``, bench runs ``tmcc_change`` and ``history``
    * - R14
      - The core reset set the AHB-side flag asynchronously. The AHB response flops, not in reset, could sample the flag on different edges, giving OKAY with invalid data or a hung state machine, which zero-delay simulation and static timing do not show.
      - medium
      - ``core_rst_n`` passes through two ``hclk`` flops that it does not reset, and only their output raises the flag and clears the AHB side of the crossing, synchronously.
-     - crossings check in sign-off (open), bench run ``resets``
+     - crossings check in sign-off on the routed netlist, bench run ``reset_core``
    * - R15
      - An AHB reset that fell just before an ``hclk`` edge could let the request flop capture a new request while some held data flops loaded the new value and others kept the old one, so the core wrote a mixed value.
      - medium
-     - The AHB state is reset synchronously by ``hreset_n`` OR its two-flop copy (active low), so assertion is synchronous and release stays immediate, and no enable of the crossing depends on ``hreset_n`` falling. Minimum reset length four ``hclk`` cycles. Still open: a write whose first data cycle ends in the two cycles before the reset takes effect is performed with whatever ``ahb_hwdata`` holds then, so a master that clears its write data asynchronously at reset can still have a mixed value written. Holding the request back until the two-flop copy has confirmed that no reset fell would close this at two ``hclk`` cycles per access, and is not built.
-     - bench run ``resets``
+     - The AHB state is reset synchronously by ``hreset_n`` OR its two-flop copy (active low), so assertion is synchronous and release stays immediate, and no enable of the crossing depends on ``hreset_n`` falling. Minimum reset length four ``hclk`` cycles. Still open: a write whose request is raised in the two cycles before the reset takes effect is performed with whatever ``ahb_hwdata`` holds then, so a master that clears its write data asynchronously at reset can still have a mixed value written. The integration notes require the master to hold its write data for those two edges. Holding the request back until the two-flop copy has confirmed that no reset fell would close this at about three ``hclk`` cycles per access, and is not built.
+     - bench run ``reset_ahb``, which asserts ``hreset_n`` at each cycle of a write's handshake

@@ -353,6 +353,9 @@ An update lands only when ``CONTROL.SOLVER_ENABLE`` is 1 in its landing cycle.
 The first cycle in which the enable is 0 ends the solve, and no later update of that solve lands.
 ``STATUS.SOLVE_COUNT`` counts solves whose last update landed.
 
+With the default step (m = 3) an update rounds to zero once the measured residual is below about 3.3 tap LSB, so the residual echo settles about 20 to 25 dB below the coupling echo in the model's closed loop (``model/test_model.py``, 30 symbols at D = 8, 64 and 255), where a loop without rounding would go on falling.
+A smaller m lowers that floor at the cost of noise in the taps.
+
 The last update lands 1872 x TAPS + 12 cycles after the last carrier (59,916 at 32 taps), plus at most 15 cycles of frame deferral, against the limit of 1872 x TAPS + 2,000 (61,904).
 
 Echo filter
@@ -521,3 +524,38 @@ Read data leave the macro about 5.15 ns after the clock edge at the slow corner,
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 256
      - reference samples, 12-bit I in bits 11:0 and Q in bits 27:16
+
+Size
+====
+
+TAPS may be 32, 48 or 64 (lanes = TAPS / 16).
+The first synthesis at the slow corner gave 29,786 cells at 32 taps, 35,526 at 48 and 40,990 at 64, six SRAMs and clock gates included (``runs/synthesis_taps.rst``).
+32 taps is nearest the planned 32,000 cells, so TAPS = 32 with two lanes, and the filter covers delays D to D + 31 samples.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized at 46% starting utilization from the area measured at RTL freeze: 555,270 um2 of cells (flops counted at their scan size) and 471,699 um2 of SRAMs.
+That gives a core of 1,886.88 x 1,179.36 um (2,225,311 um2) on the row and site grid, and with margins of 12.0 um and 11.34 um a die of 1,910.88 x 1,202.04 um (2,296,954 um2).
+The outline is fixed from then on, so later netlists change only the utilization.
+
+The four history banks (784.5 x 118.8 um each, every signal pin on one long edge) stand in two rows against the north and south core edges, west-aligned, with their pin edges facing the core (north row R0, south row MX).
+A macro blocks Metal1 to Metal4 and Metal5 runs east and west, so no signal can cross a bank from north to south, and the rows leave about 280 um free at the east end of each edge for the received-sample pins (north) and the AHB, clock, reset and scan pins (south).
+The twiddle table stands beside the solver between the rows, and the delay line against the east edge with its top at 0.66 of the core height, beside the echo filter's window.
+Every macro has a 15 um halo, and a box 15 um deep in front of each macro's pins holds its read-capture registers, so each read reaches its register within the 2 ns that the SRAM leaves of the period.
+
+Between the rows the logic follows the data from west to east.
+The TMCC decoder and pilot extractor sit in a box at the west edge by the carrier pins, the solver sits between the banks next to the twiddle table, and the echo filter fills a box from 0.40 of the core width to the east edge above the carrier bus band.
+The carrier bus runs in its own 150 um band at 0.34 of the core height, with its first stage at the west edge and its second at the east edge, so the filter's reduction never lies under it.
+The routed window-to-lane and reduction nets average 1.09 times their half-perimeter (``make route-ratio``).
+
+The grid has Metal1 rails, Metal5 stripes and TopMetal1 stripes over the whole block, which are the block's supply pins.
+Over every macro the Metal5 straps cross all of its Metal4 supply stripes in both bands (200 on each 256x64 bank, 104 on each 256x32 macro), and VDDARRAY! is tied to VDD.
+
+Clock structure
+===============
+
+The ``core_clk`` tree has leaves of at most eight pins and about nine levels.
+The six SRAM clock pins are fed from an early tap, 0.67 to 0.90 ns ahead of the mean arrival at the registers, which gives the read path that time and gives the SRAM inputs their hold margin without delay cells.
+The asynchronous reset and ``scan_en`` have buffer trees of their own, because in test mode ``core_rst_n`` reaches every reset pin directly.
+

@@ -491,7 +491,7 @@
   endtask
 
   // AHB reset across an access
-  task automatic reset_ahb_across_access(bit write, int offset, ref logic [31:0] path_delay);
+  task automatic reset_ahb_across_access(bit write, int offset, int phase, ref logic [31:0] path_delay);
     ahb_result_t result;
     ahb_result_t after;
     logic [31:0] written = path_delay ^ 32'h0155;
@@ -499,7 +499,11 @@
     int          id_after;
     int          start;
     wait_hclk(10);
+
+    // hclk and core_clk edges repeat their relation every three hclk cycles at 7.5 ns
     start = u_ahb.hedge + 3;
+    while (start % 3 != phase)
+      start++;
     id = u_ahb.push_access(write, ADDR_PATH_DELAY, written, 0, start);
     u_ahb.reset_hold = 5;
     u_ahb.reset_at = start + offset;
@@ -519,8 +523,9 @@
                      after.rdata, after.error ? "ERROR" : "OKAY"));
     if (write)
       path_delay = written;
-    expect_read(ADDR_PATH_DELAY, tweak(path_delay), $sformatf("PATH_DELAY after an AHB reset %0d cycles into a %s",
-                                                              offset, write ? "write" : "read"));
+    expect_read(ADDR_PATH_DELAY, tweak(path_delay),
+                $sformatf("PATH_DELAY after an AHB reset %0d cycles into a %s taken at hclk edge %0d",
+                          offset, write ? "write" : "read", start));
     if (write) begin
       path_delay = path_delay ^ 32'h0AA0;
       ahb_write(ADDR_PATH_DELAY, path_delay);
@@ -594,7 +599,8 @@
     wait_core(16 * 80);
     for (int write = 0; write < 2; write++)
       for (int offset = 1; offset <= 9; offset++)
-        reset_ahb_across_access(write[0], offset, path_delay);
+        for (int phase = 0; phase < 3; phase++)
+          reset_ahb_across_access(write[0], offset, phase, path_delay);
     u_ahb.bus_reset(4);
     expect_read(ADDR_LOOP_DELAY, 32'd20, "LOOP_DELAY after the AHB resets");
     expect_read(ADDR_STEP, 32'd0, "STEP after the AHB resets");
