@@ -246,6 +246,9 @@ proc nearest_tap {x y low high} {
     foreach inst $::core_buffers {
         set arrival [slow_arrival $inst X]
         if {$arrival < $low || $arrival > $high} continue
+        # the kit's fanout limit binds the tap too
+        set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+        if {$loads >= $::clock_leaf_fanout} continue
         set box [$inst getBBox]
         set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -293,9 +296,9 @@ dict for {inst branch} $branches {
     lassign $branch buffer tap x y
     set delay [expr {[slow_arrival $inst $sram_clock_pin] - [slow_arrival $tap X]}]
     set high [expr {$register_mean - $sram_lead - $delay}]
-    set tap [nearest_tap $x $y [expr {$high - $sram_tap_window}] $high]
     set input [$buffer findITerm A]
     $input disconnect
+    set tap [nearest_tap $x $y [expr {$high - $sram_tap_window}] $high]
     $input connect [[$tap findITerm X] getNet]
     dict set branches $inst [list $buffer $tap $x $y]
 }

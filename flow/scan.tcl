@@ -176,6 +176,7 @@ lappend chains [serpentine [dict get $groups hclk] $scan_strip_height]
 
 # stitch: scan_in[k], Q to SCD along the chain, scan_out[k]
 set scan_out_gate_master [$db findMaster sg13g2_and2_1]
+set scan_out_buffer_master [$db findMaster sg13g2_buf_2]
 set index 0
 foreach chain $chains {
     set order [concat {*}$chain]
@@ -206,9 +207,19 @@ foreach chain $chains {
         if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
     }
     set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
     [$gate findITerm A] connect [net_of [lindex $order end] Q]
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm X] connect $out_net
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm X] connect $gated_net
+
+    # the port buffer, which buffer_ports does not add behind a new gate
+    set buffer [odb::dbInst_create $block $scan_out_buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $out_net
     puts "scan: chain $index [dict get $domain [lindex $order 0]] [llength $order] flops"
     incr index
 }
