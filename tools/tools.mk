@@ -4,8 +4,6 @@ LAYOUT_THREADS ?= 8
 # synthesis: $(call synth_run,OUT_DIR,TAPS,FILE_LIST,SDC)
 synth_run = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS)
 
-# reference without the scan outputs: $(call reference_run,OUT_FILE,TAPS,FILE_LIST,LIBERTY_FILES)
-reference_run = gatesyn ref --top loop_canceller -G TAPS=$(2) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out -o $(1) -f $(3)
 
 # layout stage: $(call layout_run,SCRIPT)
 layout_run = laypnr -threads $(LAYOUT_THREADS) -exit $(1)
