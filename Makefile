@@ -150,10 +150,10 @@ equivalence-synth: $(NETLIST)
 	$(call equivalence_run,$(EQUIVALENCE)/synth,job.yaml) > $(CURDIR)/$(BUILD)/equivalence_synth.log 2>&1 || (tail -30 $(CURDIR)/$(BUILD)/equivalence_synth.log; false)
 equivalence-placed: $(PLACED).odb
 	rm -rf $(EQUIVALENCE)/placed && mkdir -p $(EQUIVALENCE)/placed/in
-	$(call reference_run,$(EQUIVALENCE)/placed/in/reference.v,$(TAPS),rtl/files.f,$(SLOW_LIBS)) > $(BUILD)/reference_placed.log 2>&1
+	cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(SLOW_LIBS) $(EQUIVALENCE)/placed/in/
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/placed/in/stages
 	FLOW_INPUT_DB=$(PLACED).odb FLOW_OUTPUT=$(EQUIVALENCE)/placed/in/loop_canceller.v \
-	  $(call layout_run,scripts/functional_netlist.tcl) > $(BUILD)/functional_netlist.log 2>&1
-	cp $(SLOW_LIBS) $(EQUIVALENCE)/placed/in/
+	  $(call layout_run,scripts/write_netlist.tcl) > $(BUILD)/placed_netlist.log 2>&1
 	cp tools/equivalence_placed.yaml $(EQUIVALENCE)/placed/job.yaml
 	$(call equivalence_run,$(EQUIVALENCE)/placed,job.yaml) > $(CURDIR)/$(BUILD)/equivalence_placed.log 2>&1 || (tail -30 $(CURDIR)/$(BUILD)/equivalence_placed.log; false)
 

@@ -1,7 +1,3 @@
-# the placed netlist without the scan outputs, which the RTL ties low
+# the netlist of a stage's database, scan outputs included: scan_en gates them, so they read low in operation
 read_db $::env(FLOW_INPUT_DB)
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    if {[string match "scan_out*" [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
-}
 write_verilog $::env(FLOW_OUTPUT)
