@@ -172,7 +172,7 @@ signoff-scripts:
 # the checks of every landing
 CI_BUILD := $(SCRIPTS_BUILD)/ci
 ci:
-	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/early && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
 	step() { \
 		name=$$1; shift; start=$$(date +%s); \
