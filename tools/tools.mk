@@ -1,5 +1,5 @@
 SYNTH_THREADS ?= 8
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= 6
 
 # synthesis: $(call synth_run,OUT_DIR,TAPS,FILE_LIST,SDC)
 synth_run = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS)
