@@ -55,3 +55,31 @@ The commit is the one whose RTL and scripts the run used.
      - 0.098 (placement)
      -
      - 2.23
+   * - clock trees and routing, first layout to GDS
+     - :doc:`clock_route`
+     - ECO, GDS
+     - +0.454
+     - 0
+     - +0.266 / +0.099
+     - 42 tracks (global route)
+     - 0
+     - 2.23
+   * - first whole sign-off (commit 7725e2d)
+     - :doc:`signoff_first`
+     - sign-off, stopped in DRC
+     - +0.385
+     - 0
+     - +0.247 / +0.083
+     -
+     - 0 of the finished rule sets
+     - 2.23
+   * - final layout and whole sign-off (commit 092ca29)
+     - :doc:`signoff_final`
+     - sign-off
+     - +0.040
+     - 0
+     - +0.290 / +0.073
+     - not read
+     - 0
+     - 2.23
+
