@@ -111,3 +111,19 @@ Not checked
 The DRC ran the main and the extra rule sets, but not the density rules, and it does not look inside the kit's SRAMs.
 The static drop used every TopMetal1 pin as an ideal supply, since the chip's TopMetal2 straps are not placed yet.
 Power comes from a simulation without cell delays, so glitch power is left out.
+
+make signoff from a clean checkout
+==================================
+
+``make signoff`` then ran in a fresh clone of commit 1eed35b: it synthesized, laid out and streamed the block, wrote the hand-off views, ran the whole sign-off, which compared its figures with ``runs/signoff.csv``, and ran the project's scripts.
+
+.. code-block:: text
+
+   signoff              SIGNOFF PASS loop_canceller: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   scan-shift           pass
+   four-state           pass
+   route-ratio          pass
+   clock-report         pass
+   clock-report-fails   pass
+   6 passed, 0 failed
+
