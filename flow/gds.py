@@ -36,5 +36,8 @@ for info in layout.layer_infos():
 if copied == 0:
     raise RuntimeError("no pin shapes found on datatype " + pin_datatype)
 
-layout.write(output)
+# no time stamps in the library and structure headers, so that the same DEF gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print("gds: %s, top %s, %d cells, %d pin shapes copied" % (output, top.name, layout.cells(), copied))
