@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD := build/flow
-SIGNOFF_CONFIG := signoff/loop_canceller.toml
+SIGNOFF_CONFIG ?= signoff/loop_canceller.toml
 RTL_FILES := $(shell cat rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
@@ -88,10 +88,15 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py
 
 # views for the top level, all from the DEF that sign-off reads, each corner's timing model in a session of its own,
 # with the antenna areas of the cells behind each pin and a manifest that marks the set unsigned
-HANDOFF_SOURCE := $(FINAL).def
+# the signed layout that the views and the project's scripts read: the 1.0 final layout unless a caller
+# names another, such as an ECO's
+SIGNED ?= $(FINAL)
+HANDOFF_SOURCE = $(SIGNED).def
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_MANIFEST_ARGS ?=
 handoff_run = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_SOURCE) FLOW_BUILD=$(BUILD) $(1) $(call layout_run,$(2)) \
 	> $(BUILD)/$(3).log 2>&1 || { tail -20 $(BUILD)/$(3).log; exit 1; }
-handoff: $(FINAL).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_antenna.tcl scripts/handoff_manifest.py
+handoff: $(SIGNED).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_antenna.tcl scripts/handoff_manifest.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(call handoff_run,HANDOFF_STEP=layout HANDOFF_ABSTRACT=$(BUILD)/handoff_abstract.lef,flow/handoff.tcl,handoff_layout)
 	for mode in func shift; do \
@@ -102,8 +107,9 @@ handoff: $(FINAL).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_ante
 	done
 	$(call handoff_run,HANDOFF_LEF=$(BUILD)/handoff_abstract.lef ANTENNA_OUTPUT=$(HANDOFF)/loop_canceller.lef,scripts/handoff_antenna.tcl,handoff_antenna)
 	grep '^antenna:' $(BUILD)/handoff_antenna.log
-	cp $(FINAL).gds $(HANDOFF)/loop_canceller.gds
-	python3 scripts/handoff_manifest.py write --views $(HANDOFF) --config $(SIGNOFF_CONFIG) --source $(HANDOFF_SOURCE)
+	cp $(SIGNED).gds $(HANDOFF)/loop_canceller.gds
+	python3 scripts/handoff_manifest.py write --views $(HANDOFF) --config $(SIGNOFF_CONFIG) --source $(HANDOFF_SOURCE) \
+	  --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_ARGS)
 	ls $(HANDOFF)
 
 # the hand-off views against the sign-off run that judged their database: each mode's worst slack at both corners
@@ -253,3 +259,4 @@ include tb.mk
 include signoff.mk
 include ir.mk
 include docs.mk
+include eco.mk

@@ -1,27 +1,27 @@
 # Static drop with the chip's TopMetal2 straps as the only supply. The layout tool puts the internal
 # power of the flops about a third below OpenROAD's on the same activity, and OpenROAD is what
 # sign-off's power figure comes from, so OpenROAD gives the instance powers and the layout tool solves.
-IR_BUILD := build/ir
+IR_BUILD ?= build/ir
 IR_SIGNOFF := $(IR_BUILD)/signoff
 IR_POWER := $(IR_BUILD)/instance_power.txt
 
 .PHONY: ir-straps ir-straps-fails
 
 # workload activity from sign-off's own power run, in a folder of its own
-$(IR_SIGNOFF)/report.json: $(FINAL).odb
+$(IR_SIGNOFF)/report.json: $(SIGNED).odb
 	@mkdir -p $(IR_BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only power --out $(IR_SIGNOFF) -j $(LAYOUT_THREADS) > $(IR_BUILD)/signoff_power.log 2>&1 \
 		|| (tail -n 10 $(IR_BUILD)/signoff_power.log; false)
 
 $(IR_POWER): $(IR_SIGNOFF)/report.json scripts/ir_power.tcl constraints/func.sdc
-	IR_DEF=$(FINAL).def IR_SPEF=$(FINAL).spef IR_SDC=constraints/func.sdc \
+	IR_DEF=$(SIGNED).def IR_SPEF=$(SIGNED).spef IR_SDC=constraints/func.sdc \
 		IR_ACTIVITY=$(IR_SIGNOFF)/activity/activity.tcl IR_SIGNOFF_REPORT=$(IR_SIGNOFF)/report.json IR_OUTPUT=$@ \
 		openroad -exit -no_splash -threads 1 scripts/ir_power.tcl > $(IR_BUILD)/power.log 2>&1 \
 		|| (grep -v '^\[INFO' $(IR_BUILD)/power.log | tail -n 10; false)
 	@grep '^power' $(IR_BUILD)/power.log
 
 # drop per rail with sources at the strap crossings, and its map: $(call ir_straps,SETTINGS,NAME)
-ir_straps = IR_SETTINGS=$(1) IR_DB=$(FINAL).odb IR_POWER=$(IR_POWER) IR_OUT=$(IR_BUILD)/$(2) \
+ir_straps = IR_SETTINGS=$(1) IR_DB=$(SIGNED).odb IR_POWER=$(IR_POWER) IR_OUT=$(IR_BUILD)/$(2) \
 	$(call layout_run,scripts/ir_straps.tcl) > $(IR_BUILD)/$(2).log 2>&1; \
 	status=$$?; \
 	grep '^PASS\|^FAIL' $(IR_BUILD)/$(2).log || tail -n 20 $(IR_BUILD)/$(2).log; \

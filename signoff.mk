@@ -1,4 +1,4 @@
-SCRIPTS_BUILD := build/scripts
+SCRIPTS_BUILD ?= build/scripts
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_JOBS ?= 8
 # --release for a release run, --record to renew runs/signoff.csv
@@ -13,7 +13,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # the routed layout as sign-off reads it
-FINAL_LAYOUT := $(BUILD)/6_final
+FINAL_LAYOUT = $(SIGNED)
 FINAL_NETLIST ?= build/handoff/loop_canceller.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails route-ratio route-ratio-fails clock-report clock-report-fails \
@@ -51,11 +51,11 @@ FOUR_STATE_GATES := $(SCRIPTS_BUILD)/four_state_netlist
 FOUR_STATE_RUN := +test=xprop +period_ns=7.5
 four-state: $(PLACED).odb
 	$(if $(four_state_run),,$(error tools/tools.mk has no four_state_run))
-	@$(MAKE) --no-print-directory -f tb.mk bench-four-state build/tb/four_state.f; \
+	@$(MAKE) --no-print-directory -f tb.mk bench-four-state $(BENCH_BUILD)/four_state.f; \
 	rtl=$$?; \
 	mkdir -p $(FOUR_STATE_GATES); \
-	{ grep -v '^rtl/' build/tb/four_state.f | grep -v '^tb/'; echo $(FOUR_STATE_NETLIST); grep '^tb/' build/tb/four_state.f; } \
-		> $(FOUR_STATE_GATES)/files.f; \
+	{ grep -v '^$(BENCH_SRC)rtl/' $(BENCH_BUILD)/four_state.f | grep -v '^$(BENCH_SRC)tb/'; echo $(FOUR_STATE_NETLIST); \
+		grep '^$(BENCH_SRC)tb/' $(BENCH_BUILD)/four_state.f; } > $(FOUR_STATE_GATES)/files.f; \
 	$(call four_state_run,tb_loop_canceller,$(FOUR_STATE_GATES)/files.f,$(FOUR_STATE_RUN)) \
 		> $(FOUR_STATE_GATES)/run.log 2>&1; \
 	status=$$?; \
@@ -141,9 +141,9 @@ clock-report-fails:
 	@echo "clock-report-fails: the report failed the late register at both corners, as it must"
 
 # routing rule and coupling of the reset trunk on the final layout
-RESET_TRUNK_DEF ?= $(FINAL).def
+RESET_TRUNK_DEF ?= $(SIGNED).def
 RESET_TRUNK_REPORT := $(SCRIPTS_BUILD)/reset_trunk
-reset_trunk = python3 scripts/reset_trunk.py --def $(1) --spef $(FINAL).spef \
+reset_trunk = python3 scripts/reset_trunk.py --def $(1) --spef $(SIGNED).spef \
 	--tech-lef $(firstword $(call settings_value,lef_files)) --report $(2)
 reset-trunk:
 	@mkdir -p $(RESET_TRUNK_REPORT)
@@ -152,7 +152,7 @@ reset-trunk:
 # a trunk net stripped of its rule must fail
 reset-trunk-fails:
 	@mkdir -p $(RESET_TRUNK_REPORT)
-	python3 tests/cases/reset_trunk_without_rule.py $(FINAL).def $(RESET_TRUNK_REPORT)/without_rule.def
+	python3 tests/cases/reset_trunk_without_rule.py $(SIGNED).def $(RESET_TRUNK_REPORT)/without_rule.def
 	@if $(call reset_trunk,$(RESET_TRUNK_REPORT)/without_rule.def,$(RESET_TRUNK_REPORT)/without_rule.tsv) \
 		> $(RESET_TRUNK_REPORT)/without_rule.log 2>&1; then \
 		echo "reset-trunk-fails: a trunk net without its rule passed"; exit 1; fi

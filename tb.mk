@@ -2,12 +2,14 @@
 # The four-state simulator's command line is four_state_run in tools/tools.mk.
 
 PDK_ROOT ?= /opt/pdk
-BENCH_BUILD := build/tb
+# BENCH_SRC: folder prefix of the sources, empty for the checkout, or a patched copy's folder with a slash
+BENCH_SRC ?=
+BENCH_BUILD ?= build/tb
 BENCH_TOP := tb_loop_canceller
 BENCH_PERIOD_NS := 7.5
 BENCH_THREADS ?= 4
-BENCH_FILES := tb/tb_pkg.sv tb/tb_ahb_master.sv tb/tb_loop_canceller.sv
-BENCH_INCLUDES := tb/tb_checks.svh tb/tb_drive.svh tb/tb_case.svh tb/tb_carriers.svh tb/tb_runs.svh
+BENCH_FILES := $(addprefix $(BENCH_SRC),tb/tb_pkg.sv tb/tb_ahb_master.sv tb/tb_loop_canceller.sv)
+BENCH_INCLUDES := $(wildcard $(BENCH_SRC)tb/*.svh)
 BENCH_RUNS := workload solve_collisions pairing_phase_a+pairing_phase_b reference_late filter_limits \
 	tmcc_change ahb_protocol reset_core reset_ahb reset_ahb_write reset_release history
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,7 +18,8 @@ BENCH_MODELS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist
 	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH_RTL := $(shell grep -v '^[+/#]' rtl/files.f)
+BENCH_LIST ?= $(BENCH_SRC)rtl/files.f
+BENCH_RTL := $(shell grep -v '^[+/#]' $(BENCH_LIST))
 BENCH_SIM := $(BENCH_BUILD)/obj/tb_sim
 
 # the run and the expectation that +inject_error turns wrong in it
@@ -31,14 +34,14 @@ endif
 .PHONY: bench bench-inject bench-four-state bench-landing-fails
 
 # bench_compile FILE_LIST, FOLDER: the bench as sign-off builds it, into FOLDER/obj/tb_sim
-bench_compile = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -Itb \
+bench_compile = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -I$(BENCH_SRC)tb \
 	--top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(2)/obj -o tb_sim \
 	$(BENCH_MODELS) -f $(1) $(BENCH_FILES) > $(2)/build.log 2>&1 \
 	|| (grep -A3 '%Error' $(2)/build.log | head -30; false)
 
-$(BENCH_SIM): $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL) rtl/files.f tb.mk
+$(BENCH_SIM): $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL) $(BENCH_LIST) tb.mk
 	@mkdir -p $(BENCH_BUILD)
-	$(call bench_compile,rtl/files.f,$(BENCH_BUILD))
+	$(call bench_compile,$(BENCH_LIST),$(BENCH_BUILD))
 
 # a run passes when its last line before the simulator's own report is BENCH PASS
 bench: $(BENCH_SIM)
@@ -95,9 +98,9 @@ bench-landing-fails:
 	@grep -m 2 'read in core cycle U_t' $(BENCH_LANDING)/reset_ahb.log
 	@echo "bench-landing-fails: reset_ahb failed on the early tap, as it must"
 
-$(BENCH_BUILD)/four_state.f: rtl/files.f tb.mk
+$(BENCH_BUILD)/four_state.f: $(BENCH_LIST) tb.mk
 	@mkdir -p $(@D)
-	@{ echo +define+FUNCTIONAL; echo +incdir+tb; \
+	@{ echo +define+FUNCTIONAL; echo +incdir+$(BENCH_SRC)tb; \
 		for file in $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES); do echo $$file; done; } > $@
 
 # control outputs known after each reset alone, in four states

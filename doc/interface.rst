@@ -289,6 +289,11 @@ Addresses are byte offsets. Bits not listed read as zero and are ignored on writ
      - RO
      - 0
      - [2:0] layer A modulation, [6:3] layer A segments, [10:8] layer B modulation, [14:11] layer B segments, [18:16] layer C modulation, [22:19] layer C segments, [31] VALID
+   * - 0x024
+     - ``CLIP_COUNT`` (added in release 1.1)
+     - RW
+     - 0, by the core reset only
+     - [15:0] cancelled samples that left with the real or the imaginary part at full scale (+2047 or -2048), a sample with both parts there counted once, holding at 65,535. Any write clears it, whatever its data.
    * - 0x400 to 0x7FC
      - ``TWIDDLE[i]``
      - RW
@@ -300,7 +305,8 @@ Addresses are byte offsets. Bits not listed read as zero and are ignored on writ
      - 0
      - [11:0] real part, [27:16] imaginary part of tap t
 
-Addresses between 0x024 and 0x3FC, and from 0x800 + 4 TAPS upward, are unmapped.
+Addresses between 0x028 and 0x3FC, and from 0x800 + 4 TAPS upward, are unmapped.
+In release 1.0, 0x024 was unmapped too: an access to it got ERROR.
 
 Where requests meet
 ===================
@@ -328,8 +334,8 @@ Where requests meet
      - ERROR, and the table is unchanged. Software clears SOLVER_ENABLE, waits for SOLVE_BUSY to read 0, loads the table and sets SOLVER_ENABLE again.
    * - A tap read and a tap update in one cycle
      - The read returns the value before the update.
-   * - A write to ``ERRORS`` and a counted event in one cycle
-     - The write wins and the event is not counted.
+   * - A write to ``ERRORS`` and a counted event in one cycle, or a write to ``CLIP_COUNT`` (release 1.1) and a counted sample in one cycle
+     - The write wins and the event or sample is not counted; the count reads zero after the write. A sample that leaves with ``cancel_valid`` high in cycle c is counted in cycle c + 1, so a ``CLIP_COUNT`` write performed in cycle c + 1 loses that sample, and one performed in cycle c clears the count before it, and the sample counts as the first.
    * - A reference and a received sample in one cycle
      - The reference counts in W for the frame that the received sample starts.
    * - A symbol start that finds a frame, and the carriers around it

@@ -419,6 +419,15 @@ for each component, which is the received sample minus the estimate, rounded hal
 The path is the input register (end of cycle a), the subtract and saturate register (end of a + 1) and the output register at the west edge (end of a + 2).
 ``cancel_i`` and ``cancel_q`` keep their last value while ``cancel_valid`` is low.
 
+Clip count (release 1.1)
+------------------------
+
+A coupling loop close to instability drives the cancelled output to full scale long before the repeater oscillates, so the block counts the samples that leave at full scale in ``CLIP_COUNT``.
+A sample counts when it leaves in cycle c with ``cancel_valid`` high and its real or imaginary part (or both) at +2047 or -2048; one code short of either end does not count, and a sample with both parts at full scale counts once.
+The test reads the output register itself, and one flop (``clip_pulse``) carries its result to the register file, so the count rises at the end of cycle c + 1.
+The count is 16 bits, holds at 65,535 and reads in bits [15:0] with zeros above.
+A write performed in cycle c + 1 clears the count and that sample is lost, as for ``ERRORS`` (:doc:`interface`, Where requests meet).
+
 Control
 =======
 
@@ -463,11 +472,13 @@ From cycle R0 + 256 the block is ready (``STATUS.READY``) and accepts carriers a
 
 A core reset alone returns every register, the taps, the window, the mask and the TMCC state to their reset values, drops any outstanding crossing request, and ends every AHB access that is waiting or arrives while it lasts with an ERROR response.
 It does not clear the twiddle table, so software reloads the table only after power-up.
+``CLIP_COUNT`` (release 1.1) reads zero in the first access after a core reset, and counts again from the first sample that leaves after it.
 
 ``hreset_n`` resets the AHB protocol state only.
 Its assertion is taken synchronously through a two-flop copy of ``hreset_n``, at the second ``hclk`` edge after the fall or at the third when the first flop resolves late.
 Its release is immediate, so a transfer in the first cycle after the release is taken.
 An AHB reset alone leaves the core running with its configuration and taps.
+It leaves ``CLIP_COUNT`` (release 1.1) too: samples that leave while ``hreset_n`` is low are counted, and the first access after the release reads the count with them.
 An access that has raised its request completes once in the core, and its response is lost with the bus reset.
 
 An AHB reset during an access either drops the access or lets it reach the core whole, never in part.

@@ -40,10 +40,16 @@ def tree_state():
 
 def database(config):
     with open(config, "rb") as handle:
-        files = tomllib.load(handle).get("files", {})
+        settings = tomllib.load(handle)
+    files = settings.get("files", {})
     if not files:
         raise SystemExit(f"handoff-manifest: {config} has no [files]")
-    return {key: path for key, path in files.items()}
+    found = {key: path for key, path in files.items()}
+    # an ECO's start layout, the released database it was made from
+    start = settings.get("frozen", {}).get("start")
+    if start:
+        found["frozen.start"] = start
+    return found
 
 
 def view_files(views):
@@ -107,6 +113,12 @@ def write(arguments):
         "written": utc(datetime.datetime.now().timestamp()),
         "built from": arguments.source,
     }
+    if arguments.release:
+        fields["release"] = arguments.release
+    if arguments.eco:
+        with open(arguments.eco, "rb") as handle:
+            fields["eco"] = f"{arguments.eco} sha256 {hashlib.sha256(handle.read()).hexdigest()}"
+    fields["configuration"] = arguments.config
     database_sums = {key: (path, sha256(path)) for key, path in files.items()}
     save(os.path.join(arguments.views, MANIFEST), fields, database_sums, view_files(arguments.views))
     print(f"handoff-manifest: {len(os.listdir(arguments.views)) - 1} views, not signed off")
@@ -185,6 +197,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--source", help="the database file that the views were written from (write)")
+    parser.add_argument("--release", help="the release that the views belong to (write)")
+    parser.add_argument("--eco", help="the patch of the ECO that the layout carries (write)")
     parser.add_argument("--run-log", help="log of the sign-off run (sign)")
     parser.add_argument("--run-status", help="file with the run's exit status (sign)")
     parser.add_argument("--report", help="report.json of the sign-off run (sign)")
