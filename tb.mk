@@ -33,9 +33,9 @@ endif
 
 .PHONY: bench bench-inject bench-four-state bench-landing-fails
 
-# bench_compile FILE_LIST, FOLDER: the bench as sign-off builds it, into FOLDER/obj/tb_sim
+# bench_compile FILE_LIST, FOLDER[, OPTIONS]: the bench as sign-off builds it, into FOLDER/obj/tb_sim
 bench_compile = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -I$(BENCH_SRC)tb \
-	--top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(2)/obj -o tb_sim \
+	--top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(2)/obj -o tb_sim $(3) \
 	$(BENCH_MODELS) -f $(1) $(BENCH_FILES) > $(2)/build.log 2>&1 \
 	|| (grep -A3 '%Error' $(2)/build.log | head -30; false)
 
@@ -81,6 +81,10 @@ bench-inject: $(BENCH_SIM)
 	done; \
 	exit $$failed
 
+# The optimizer spends over ten minutes on one 21 MB function of the bench; a build that runs a single
+# test to see it fail skips it (about a minute, and four times the run time).
+BENCH_QUICK := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
+
 # the landing reads of reset_ahb must fail with tap 14 of each lane loaded on the falling edge
 BENCH_LANDING := $(BENCH_BUILD)/landing
 bench-landing-fails:
@@ -90,7 +94,7 @@ bench-landing-fails:
 	sed 's#^rtl/#$(BENCH_LANDING)/rtl/#' rtl/files.f > $(BENCH_LANDING)/files.f
 	@if ! grep -q '^$(BENCH_LANDING)/rtl/filter_lane.sv$$' $(BENCH_LANDING)/files.f; then \
 		echo "bench-landing-fails: the file list does not take the patched RTL"; exit 1; fi
-	$(call bench_compile,$(BENCH_LANDING)/files.f,$(BENCH_LANDING))
+	$(call bench_compile,$(BENCH_LANDING)/files.f,$(BENCH_LANDING),$(BENCH_QUICK))
 	@if $(BENCH_LANDING)/obj/tb_sim +test=reset_ahb +period_ns=$(BENCH_PERIOD_NS) \
 			> $(BENCH_LANDING)/reset_ahb.log 2>&1; then \
 		echo "bench-landing-fails: reset_ahb passed with tap 14 loaded half a cycle early"; exit 1; fi
