@@ -18,7 +18,9 @@ PLACED := $(BUILD)/4_placed
 CLOCKED := $(BUILD)/5_clock
 ROUTED := $(BUILD)/6_route
 FINAL := $(BUILD)/6_final
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+# the hand-off's working files and logs, beside the views
+HANDOFF_WORK = $(HANDOFF).work
 
 .PHONY: synth floorplan place cts route eco gds handoff handoff-timing handoff-timing-fails handoff-antenna-fails \
 	handoff-sign handoff-sign-fails picture-routed check-flow-fails early check-floorplan check-floorplan-fails equivalence equivalence-synth equivalence-placed picture clean-flow
@@ -95,18 +97,18 @@ HANDOFF_SOURCE = $(SIGNED).def
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_MANIFEST_ARGS ?=
 handoff_run = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_SOURCE) FLOW_BUILD=$(BUILD) $(1) $(call layout_run,$(2)) \
-	> $(BUILD)/$(3).log 2>&1 || { tail -20 $(BUILD)/$(3).log; exit 1; }
+	> $(HANDOFF_WORK)/$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(3).log; exit 1; }
 handoff: $(SIGNED).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_antenna.tcl scripts/handoff_manifest.py
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(call handoff_run,HANDOFF_STEP=layout HANDOFF_ABSTRACT=$(BUILD)/handoff_abstract.lef,flow/handoff.tcl,handoff_layout)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call handoff_run,HANDOFF_STEP=layout HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef,flow/handoff.tcl,handoff_layout)
 	for mode in func shift; do \
 	  $(call handoff_run,HANDOFF_MODE=$$mode FLOW_OUTPUT=$(HANDOFF)/loop_canceller_$$mode.sdc,flow/handoff_sdc.tcl,handoff_sdc_$$mode); \
 	done
 	for corner in slow fast; do \
 	  $(call handoff_run,HANDOFF_STEP=model HANDOFF_CORNER=$$corner,flow/handoff.tcl,handoff_$$corner); \
 	done
-	$(call handoff_run,HANDOFF_LEF=$(BUILD)/handoff_abstract.lef ANTENNA_OUTPUT=$(HANDOFF)/loop_canceller.lef,scripts/handoff_antenna.tcl,handoff_antenna)
-	grep '^antenna:' $(BUILD)/handoff_antenna.log
+	$(call handoff_run,HANDOFF_LEF=$(HANDOFF_WORK)/abstract.lef ANTENNA_OUTPUT=$(HANDOFF)/loop_canceller.lef,scripts/handoff_antenna.tcl,handoff_antenna)
+	grep '^antenna:' $(HANDOFF_WORK)/handoff_antenna.log
 	cp $(SIGNED).gds $(HANDOFF)/loop_canceller.gds
 	python3 scripts/handoff_manifest.py write --views $(HANDOFF) --config $(SIGNOFF_CONFIG) --source $(HANDOFF_SOURCE) \
 	  --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_ARGS)
@@ -154,11 +156,11 @@ handoff-timing-fails:
 # the antenna areas with a cell LEF that lacks the gate area of sg13g2_buf_1, the buffer of ahb_haddr[0]
 HANDOFF_ANTENNA_BAD = $(SCRIPTS_BUILD)/handoff_antenna_fails
 handoff-antenna-fails:
-	@test -f $(BUILD)/handoff_abstract.lef || { echo "handoff-antenna-fails: no abstract in $(BUILD)"; exit 1; }
+	@test -f $(HANDOFF_WORK)/abstract.lef || { echo "handoff-antenna-fails: no abstract in $(HANDOFF_WORK)"; exit 1; }
 	@rm -rf $(HANDOFF_ANTENNA_BAD) && mkdir -p $(HANDOFF_ANTENNA_BAD)
 	python3 tests/cases/cell_lef_without_gate_area.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(HANDOFF_ANTENNA_BAD)/cells.lef sg13g2_buf_1 A
-	@if HANDOFF_DEF=$(HANDOFF_SOURCE) HANDOFF_LEF=$(BUILD)/handoff_abstract.lef ANTENNA_CELL_LEF=$(HANDOFF_ANTENNA_BAD)/cells.lef \
+	@if HANDOFF_DEF=$(HANDOFF_SOURCE) HANDOFF_LEF=$(HANDOFF_WORK)/abstract.lef ANTENNA_CELL_LEF=$(HANDOFF_ANTENNA_BAD)/cells.lef \
 		ANTENNA_OUTPUT=$(HANDOFF_ANTENNA_BAD)/loop_canceller.lef $(call layout_run,scripts/handoff_antenna.tcl) > $(HANDOFF_ANTENNA_BAD)/run.log 2>&1; then \
 		echo "handoff-antenna-fails: the check passed pins without gate area"; exit 1; fi
 	@grep -q '^FAIL antenna ahb_haddr\[0\]: no gate area' $(HANDOFF_ANTENNA_BAD)/run.log

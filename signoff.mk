@@ -14,7 +14,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2
 
 # the routed layout as sign-off reads it
 FINAL_LAYOUT = $(SIGNED)
-FINAL_NETLIST ?= build/handoff/loop_canceller.v
+FINAL_NETLIST ?= $(HANDOFF)/loop_canceller.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails route-ratio route-ratio-fails clock-report clock-report-fails \
 	reset-trunk reset-trunk-fails signoff signoff-scripts ci
@@ -159,17 +159,37 @@ reset-trunk-fails:
 	@grep -q "has no routing rule" $(RESET_TRUNK_REPORT)/without_rule.log
 	@echo "reset-trunk-fails: the net without its rule failed, as it must"
 
-# every level rebuilt to GDS with its hand-off views, the whole sign-off run once, then the project's scripts,
-# of which the first signs the views' manifest with the run's verdict
+# the 1.0 layout rebuilt to GDS and signed, then the clip_count ECO applied to it and signed, with the
+# hand-off views written from the ECO's layout; then the project's scripts on both layouts, of which the
+# first signs the views' manifest with the ECO run's verdict
 SIGNOFF_STEPS := handoff-sign handoff-sign-fails handoff-timing handoff-timing-fails handoff-antenna-fails \
 	scan-shift four-state route-ratio clock-report clock-report-fails reset-trunk reset-trunk-fails ir-straps ir-straps-fails \
 	pin-table-check pin-table-fails
-SIGNOFF_LOGS := $(SCRIPTS_BUILD)/signoff
+SIGNOFF_LOGS = $(SCRIPTS_BUILD)/signoff
+ECO_VARS = SIGNED=$(ECO_SIGNED) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/loop_canceller_$(ECO_NAME) \
+	SCRIPTS_BUILD=build/scripts/$(ECO_NAME) IR_BUILD=build/ir/$(ECO_NAME) SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.log \
+	BENCH_SRC=$(ECO_COPY)/ BENCH_BUILD=$(ECO_COPY)/bench HANDOFF_RELEASE=1.1 'HANDOFF_MANIFEST_ARGS=--eco $(ECO_PATCH)'
+# the 1.0 layout keeps its own views beside those of the ECO
+BASE_VARS = HANDOFF=build/handoff_1.0
 signoff:
-	$(SUBMAKE) synth floorplan place cts route eco gds handoff
+	$(SUBMAKE) synth floorplan place cts route eco gds
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/run.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/run.status
-	@$(SUBMAKE) signoff-scripts
+	@tail -n 1 $(SIGNOFF_LOGS)/run.log
+	$(SUBMAKE) handoff $(BASE_VARS)
+	$(SUBMAKE) eco-layout
+	$(SUBMAKE) handoff $(ECO_VARS)
+	$(SUBMAKE) signoff-run $(ECO_VARS)
+	@status=0; \
+	echo "scripts on the 1.0 layout"; $(SUBMAKE) signoff-scripts $(BASE_VARS) || status=1; \
+	echo "scripts on the $(ECO_NAME) layout"; $(SUBMAKE) signoff-scripts $(ECO_VARS) || status=1; \
+	exit $$status
+
+# one whole run of the named configuration, its log and exit status kept for the scripts
+signoff-run:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/run.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/run.status
+	@tail -n 1 $(SIGNOFF_LOGS)/run.log
 
 # the project's scripts on the final layout, with the verdict of the last sign-off run
 signoff-scripts:

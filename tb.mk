@@ -19,6 +19,7 @@ BENCH_MODELS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist
 	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BENCH_LIST ?= $(BENCH_SRC)rtl/files.f
+BENCH_OPTIONS ?=
 BENCH_RTL := $(shell grep -v '^[+/#]' $(BENCH_LIST))
 BENCH_SIM := $(BENCH_BUILD)/obj/tb_sim
 
@@ -41,7 +42,7 @@ bench_compile = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +def
 
 $(BENCH_SIM): $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL) $(BENCH_LIST) tb.mk
 	@mkdir -p $(BENCH_BUILD)
-	$(call bench_compile,$(BENCH_LIST),$(BENCH_BUILD))
+	$(call bench_compile,$(BENCH_LIST),$(BENCH_BUILD),$(BENCH_OPTIONS))
 
 # a run passes when its last line before the simulator's own report is BENCH PASS
 bench: $(BENCH_SIM)

@@ -223,9 +223,9 @@ foreach inst $macros {
     result [expr {$stripes > 0 && $joined == $stripes}] "stripes [$inst getName]" "$joined of $stripes Metal4 supply stripes have a via to Metal5"
 }
 
-# scan chains, traced through buffers and inverters
+# scan chains, traced through buffers, inverters and the delay cells of hold repair
 proc is_scan_flop {inst} { string match sg13g2_sdfrbp* [[$inst getMaster] getName] }
-proc is_repeater {inst} { regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] }
+proc is_repeater {inst} { regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$} [[$inst getMaster] getName] }
 proc clock_root {net} {
     while {$net ne "NULL"} {
         if {[$net getBTermCount] > 0} { return [[lindex [$net getBTerms] 0] getName] }

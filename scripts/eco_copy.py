@@ -50,10 +50,15 @@ def make(args):
     copy = os.path.normpath(args.copy)
     if os.path.isabs(copy) or copy.startswith('..'):
         sys.exit('eco_copy: the copy must be a folder below the project root, named relative to it')
-    shutil.rmtree(copy, ignore_errors=True)
-    os.makedirs(copy)
+    # the copied sources are replaced; what the copy's build wrote beside them stays, and each of its
+    # stages reruns when the content of its inputs changes
+    os.makedirs(copy, exist_ok=True)
     for item in COPIED:
         target = os.path.join(copy, item)
+        if os.path.isdir(target):
+            shutil.rmtree(target)
+        elif os.path.exists(target):
+            os.remove(target)
         os.makedirs(os.path.dirname(target) or '.', exist_ok=True)
         if os.path.isdir(item):
             shutil.copytree(item, target)
