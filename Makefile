@@ -22,7 +22,7 @@ HANDOFF ?= build/handoff
 # the hand-off's working files and logs, beside the views
 HANDOFF_WORK = $(HANDOFF).work
 
-.PHONY: synth floorplan place cts route eco gds handoff handoff-timing handoff-timing-fails handoff-antenna-fails \
+.PHONY: synth floorplan place cts route eco gds handoff check-floorplan-final handoff-timing handoff-timing-fails handoff-antenna-fails \
 	handoff-sign handoff-sign-fails picture-routed check-flow-fails early check-floorplan check-floorplan-fails equivalence equivalence-synth equivalence-placed picture clean-flow
 .DELETE_ON_ERROR:
 
@@ -214,6 +214,13 @@ check-floorplan: $(PLACED).odb
 	CHECK_DEF=$(PLACED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v "^\[INFO" $(BUILD)/check_floorplan.log; exit $$status
+# the same checks on the signed layout, whose chains pass through the delay cells of hold repair
+check-floorplan-final:
+	@test -f $(SIGNED).def || { echo "check-floorplan-final: no $(SIGNED).def"; exit 1; }
+	@mkdir -p $(SCRIPTS_BUILD)
+	CHECK_DEF=$(SIGNED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(SCRIPTS_BUILD)/check_floorplan_final.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO" $(SCRIPTS_BUILD)/check_floorplan_final.log; exit $$status
 check-floorplan-fails: $(PLACED).odb
 	CHECK_DEF=$(PLACED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=tests/cases/floorplan_wrong_settings.tcl \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_wrong_settings.log 2>&1; test $$? -eq 1

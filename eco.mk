@@ -130,3 +130,9 @@ $(ECO_SIGNED).gds: $(ECO_SIGNED).odb flow/gds.py
 	  -rd lefs="$(call settings_value,lef_files)" -rd cells="$(call settings_value,gds_files)" \
 	  -rd pin_datatype=$(call settings_value,pin_datatype) -rd drawing_datatype=$(call settings_value,drawing_datatype) \
 	  > $(ECO_ROOT)/gds.log 2>&1 || (tail -20 $(ECO_ROOT)/gds.log; false)
+
+# the copy's model tests, and its cases against a fresh generation from its model
+.PHONY: eco-model-test
+eco-model-test: $(ECO_COPY)/COPY.txt
+	$(MODEL_PYTHON) $(ECO_COPY)/model/test_model.py
+	$(MODEL_PYTHON) $(ECO_COPY)/model/generate_cases.py --check

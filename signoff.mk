@@ -163,8 +163,8 @@ reset-trunk-fails:
 # hand-off views written from the ECO's layout; then the project's scripts on both layouts, of which the
 # first signs the views' manifest with the ECO run's verdict
 SIGNOFF_STEPS := handoff-sign handoff-sign-fails handoff-timing handoff-timing-fails handoff-antenna-fails \
-	scan-shift four-state route-ratio clock-report clock-report-fails reset-trunk reset-trunk-fails ir-straps ir-straps-fails \
-	pin-table-check pin-table-fails
+	check-floorplan-final scan-shift four-state route-ratio clock-report clock-report-fails reset-trunk reset-trunk-fails \
+	ir-straps ir-straps-fails pin-table-check pin-table-fails
 SIGNOFF_LOGS = $(SCRIPTS_BUILD)/signoff
 ECO_VARS = SIGNED=$(ECO_SIGNED) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/loop_canceller_$(ECO_NAME) \
 	SCRIPTS_BUILD=build/scripts/$(ECO_NAME) IR_BUILD=build/ir/$(ECO_NAME) SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.log \
@@ -216,7 +216,7 @@ signoff-scripts:
 # the checks of every landing
 CI_BUILD := $(SCRIPTS_BUILD)/ci
 ci:
-	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/early && mkdir -p $(CI_BUILD)
+	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_eco build/signoff/early && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
 	step() { \
 		name=$$1; shift; start=$$(date +%s); \
@@ -239,5 +239,18 @@ ci:
 	step four-state-fails $(SUBMAKE) four-state-fails; \
 	step route-ratio-fails $(SUBMAKE) route-ratio-fails; \
 	step bench-landing-fails $(SUBMAKE) bench-landing-fails; \
+	step eco-copy-fails $(SUBMAKE) eco-copy-fails; \
+	step eco-function sh -c '$(SUBMAKE) eco-copy && signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_eco -j $(SIGNOFF_JOBS)'; \
+	step eco-model-test $(SUBMAKE) eco-model-test; \
+	step bench-clip-fails $(SUBMAKE) bench-clip-fails; \
+	step eco-cones-fails $(SUBMAKE) eco-cones-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the ECO layout's views and scripts alone, after make signoff or a run of its configuration
+.PHONY: eco-handoff eco-scripts
+eco-handoff:
+	$(SUBMAKE) handoff $(ECO_VARS)
+eco-scripts:
+	$(SUBMAKE) signoff-scripts $(ECO_VARS)

@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
-Rows R12 to R15 come from a second reading of the plan.
+Rows R12 to R15 come from a second reading of the plan, and rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout).
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +90,33 @@ Rows R12 to R15 come from a second reading of the plan.
      - medium
      - The AHB state is reset synchronously by ``hreset_n`` OR its two-flop copy (active low), so assertion is synchronous and release stays immediate, and no enable of the crossing depends on ``hreset_n`` falling. The slave samples every access at E0, the first data-phase edge at which the crossing is idle, and raises the request three ``hclk`` edges later, the depth of the reset synchronizer, unless the AHB reset has taken effect by then. A reset that falls before E1 drops the access and a later one lets it through whole (specification, section Resets), so the master is under no obligation at reset. Each access takes three ``hclk`` cycles longer. This RTL change was made after the RTL freeze for this failing case. Closed.
      - bench run ``reset_ahb_write``
+   * - E1
+     - The patched copy would be synthesized and simulated from the 1.0 files. The synthesis script takes a file-list path as written when it exists from the project's root, and the patch adds no file, so ``rtl/register_file.sv`` and the others resolve to the 1.0 sources. The "patched" netlist then equals 1.0, the ECO finds no changed cone, and equivalence passes on a layout without the counter. The bench would read its cases from the 1.0 folder in the same way.
+     - high
+     - The copy under ``build/eco/clip_count`` is self-contained: ``scripts/eco_copy.py`` points its file list, design file and bench paths into it, and its check, which resolves each path as the synthesis script does, stops the copy's build when one lies outside it.
+     - ``make eco-copy-fails`` (a file list that names ``rtl/register_file.sv`` fails the check and the synthesis); ``make bench-clip-fails`` (the copy's bench fails ``reset_ahb`` on the 1.0 RTL); the ECO's sign-off ``equiv`` check against the patched synthesis
+   * - E2
+     - Registering the flag inside the subtract-and-saturate stage puts two subtractors and range tests in its cone. The ECO copies cones from the new netlist, whose gate names do not match, so it would duplicate them, about 300 to 400 cells against the 150 planned.
+     - medium
+     - The count is taken from the output register (full scale on either part), so the new cone reads registers that exist. The estimate comes from the patched synthesis, cone by cone, before the goals are written.
+     - ``make eco-cones`` writes the estimate before the layout stage; the ECO's sign-off goals hold cells added, cells removed and nets rerouted to twice it; ``runs/eco_clip_count.rst`` gives both, cone by cone
+   * - E3
+     - The bench already has twelve runs, the most that sign-off allows, so a thirteenth run for the counter fails the design check.
+     - medium
+     - The counter test joins an existing run as a further test.
+     - the ECO's sign-off design and bench checks: twelve runs, the counter test inside ``reset_ahb``
+   * - E4
+     - The eight core chains are 613 to 617 flops. Stitching 17 clustered flops into the nearest chain gives a spread of 14 against the floorplan check's limit of 12.6, and the scan-shift script takes its lengths from the 1.0 scan log.
+     - medium
+     - The new flops are stitched into the two or three nearest chains, shortest first, within the floorplan check's rule, and the ECO writes the chain report that the scan-shift script reads.
+     - ``make check-floorplan-final`` and ``make scan-shift`` on the ECO layout, with the chain report that the ECO stage writes (``runs/eco_clip_count.rst``)
+   * - E5
+     - The ECO configuration has no locked limits under its own name, so its lock check would fail, and there is no record to compare.
+     - low
+     - Does not hold for the lock: the lock check passes a configuration of another name that includes the locked ``loop_canceller`` limits. The record is written once under the ECO's name.
+     - the ECO's sign-off lock and record checks
+   * - E6
+     - Risk: the 1.0 ECO stage repairs to 0.15 ns setup and 0.1 ns hold margin and re-legalizes the cells it resizes. Run again after the functional change, it would also repair 1.0 paths and move released cells, which the placement keep forbids.
+     - medium
+     - The ECO's repair works on new cells and nets only, with 1.0 cells fixed in size and place. A 1.0 path that would need repair is reported, not fixed by moving released cells.
+     - the ECO's sign-off frozen check (placement and clock tree kept, with the removed cone cells and the new clock sinks listed) and its goals of no 1.0 cell moved or resized; the ECO stage's report of 1.0 paths short of margin (none)

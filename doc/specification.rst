@@ -591,6 +591,44 @@ TAPS may be 32, 48 or 64 (lanes = TAPS / 16).
 The first synthesis at the slow corner gave 29,786 cells at 32 taps, 35,526 at 48 and 40,990 at 64, six SRAMs and clock gates included (``runs/synthesis_taps.rst``).
 32 taps is nearest the planned 32,000 cells, so TAPS = 32 with two lanes, and the filter covers delays D to D + 31 samples.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``CLIP_COUNT`` as a functional ECO on the signed 1.0 layout, so that the chip keeps the outline, pins, grid and clock tree of 1.0.
+The 1.0 sources stay as they are, and ``eco/clip_count.patch`` holds every RTL, model, case and testbench change of 1.1; the build applies it to a copy under ``build/eco/clip_count``, which must name only its own files.
+The copy is synthesized with the 1.0 script and settings.
+The ECO stage finds the registers whose next-state functions differ between the two synthesized netlists, by register name, and replaces their cones in the 1.0 final database.
+Synthesis restructures logic far from the change, so a cone that differs in structure is compared by a proof, and only a proved difference counts.
+
+The sizes below were derived from the two netlists by ``make eco-cones`` before the layout stage ran (``runs/eco_clip_count.rst``), and the ECO's goals allow twice each:
+
+.. list-table:: ECO sizes
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - Registers whose next state changes
+     - 19 (``read_data[15:0]`` of the register file, ``hresp``, ``state[0]`` and ``state[2]`` of the AHB slave)
+     - 
+   * - New registers
+     - 17 (``clip_pulse`` and ``clip_count[15:0]``), scan flops
+     - 
+   * - Cells added
+     - 255 (230 in the cones, 17 flops, 8 leaf buffers and repeaters)
+     - at most 510
+   * - Cells removed
+     - 136 (109 cone cells and 27 repair buffers that served only them)
+     - at most 272
+   * - Nets routed again
+     - 577
+     - at most 1,154
+   * - 1.0 cells moved or resized
+     - 0
+     - 0
+
+Each new flop joins the shortest of the three core chains that pass nearest to it, behind that chain's nearest flop, and the eight core chains must stay within the floorplan check's balance of 3 flops or 2% of the longest. The counter's flops sit together and fill three chains; ``clip_pulse`` sits beside the output register at the west edge and joins a chain there.
+
 Floorplan
 =========
 

@@ -41,10 +41,25 @@ proc join_net {iterm net} {
     $net setDoNotTouch $kept
 }
 
+# endpoints short of the flow's repair margins, setup at slow and hold at fast; the ECO reports released
+# ones and repairs none of them
+proc short_of_margin {stage} {
+    set report $::build/${stage}_short_of_margin.rpt
+    report_checks -path_delay max -corner slow -slack_max $::eco_setup_margin -group_path_count 1000 \
+        -endpoint_path_count 1 -format end > $report
+    report_checks -path_delay min -corner fast -slack_max $::hold_margin -group_path_count 1000 \
+        -endpoint_path_count 1 -format end >> $report
+    set handle [open $report]
+    set count [regexp -all -line {\((MET|VIOLATED)\)\s*$} [read $handle]]
+    close $handle
+    return $count
+}
+
 # released timing, on the parasitics that the release extracted
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 stage_report eco_start
+set short_at_start [short_of_margin eco_start]
 
 # every released cell is locked and kept from the repairs, so that only the ECO's own cells can move or
 # change size; fill goes back once they are placed
@@ -685,6 +700,7 @@ foreach inst [$block getInsts] {
 
 extract_corners $::env(FLOW_OUTPUT)
 stage_report eco_clip_count
+set short_at_end [short_of_margin eco_clip_count]
 set handle [open $build/eco_figures.txt w]
 puts $handle "cells added: $added"
 puts $handle "cells removed: $removed"
@@ -698,6 +714,7 @@ puts $handle "nets routed again: [dict size $touched]"
 puts $handle "fill cells placed: $fill"
 puts $handle "chains before: $before_lengths"
 puts $handle "chains after: $after_lengths"
+puts $handle "endpoints short of the repair margins: $short_at_start at the start, $short_at_end at the end"
 foreach corner {slow fast} {
     puts $handle [format "%s setup wns %.3f ns, hold wns %.3f ns" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
