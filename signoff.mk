@@ -249,7 +249,9 @@ ci:
 	test $$failed -eq 0
 
 # the ECO layout's views and scripts alone, after make signoff or a run of its configuration
-.PHONY: eco-handoff eco-scripts
+.PHONY: eco-handoff eco-scripts eco-signoff-run
+eco-signoff-run:
+	$(SUBMAKE) signoff-run $(ECO_VARS)
 eco-handoff:
 	$(SUBMAKE) handoff $(ECO_VARS)
 eco-scripts:
