@@ -136,3 +136,14 @@ $(ECO_SIGNED).gds: $(ECO_SIGNED).odb flow/gds.py
 eco-model-test: $(ECO_COPY)/COPY.txt
 	$(MODEL_PYTHON) $(ECO_COPY)/model/test_model.py
 	$(MODEL_PYTHON) $(ECO_COPY)/model/generate_cases.py --check
+
+# picture of the ECO layout with its added cells marked in red
+ECO_PICTURE := $(ECO_ROOT)/picture
+.PHONY: eco-picture
+eco-picture: $(ECO_SIGNED).gds scripts/eco_picture.tcl scripts/eco_picture_marks.py
+	@mkdir -p $(ECO_PICTURE)
+	QT_QPA_PLATFORM=offscreen PICTURE_START_DEF=$(FINAL).def PICTURE_DEF=$(ECO_SIGNED).def PICTURE_PNG=$(ECO_PICTURE)/eco.png \
+	  PICTURE_MARKS=$(ECO_PICTURE)/marks.txt PICTURE_WIDTH=1600 openroad -exit -no_splash scripts/eco_picture.tcl > $(ECO_PICTURE)/picture.log 2>&1 \
+	  || (grep -v '^\[INFO' $(ECO_PICTURE)/picture.log | tail -n 10; false)
+	python3 scripts/eco_picture_marks.py $(ECO_PICTURE)/marks.txt $(ECO_PICTURE)/eco.png $(ECO_PICTURE)/eco_marked.png
+	convert $(ECO_PICTURE)/eco_marked.png -resize 900x $(ECO_PICTURE)/eco_clip_count.png
