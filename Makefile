@@ -80,6 +80,9 @@ $(BUILD)/eco.hash: flow/eco.tcl flow/reset_trunk.tcl flow/extract.tcl flow/repor
 $(FINAL).odb: $(BUILD)/eco.hash
 	$(call stage,flow/eco.tcl,$(ROUTED).odb,$(FINAL))
 
+# the final stage writes its DEF beside the database
+$(FINAL).def: $(FINAL).odb ;
+
 # GDS merged from the final DEF and the kit's cell and SRAM layouts
 settings_value = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | tclsh)
 $(FINAL).gds: $(FINAL).odb flow/gds.py

@@ -5,7 +5,8 @@ Integration notes
 ``loop_canceller`` is a flat hard block for one ISDB-T gap-filler chip.
 It sits between the demodulator on its west side and the transmit-path remodulator on its east side.
 This chapter states what the chip must provide and what it receives.
-The pin positions, clock arrivals, macro placements and chain lengths below come from the layout that ``make handoff`` built from commit 19e803f (``build/flow/6_final.def``, sha256 2c7451df), which is also the layout of release 1.0.
+The pin positions, clock arrivals, macro placements and chain lengths below are those of release 1.1: the ``clip_count`` ECO (``CLIP_COUNT``, :doc:`interface`) laid into the signed 1.0 layout (``build/eco/clip_count/layout/6_final.def``, sha256 0475a7b6).
+The ECO keeps the ports, pins, outline, macros, grid and clock tree of release 1.0 (commit 45ddef5, ``build/flow/6_final.def``, sha256 2c7451df), so a chip built around 1.0 takes 1.1 without a change at its boundary; only the chain lengths, the netlist, the parasitics and the timing views change (``runs/eco_clip_count.rst``).
 
 Connections
 ===========
@@ -112,7 +113,7 @@ The constraints are arranged by clock and interface:
 
 A chip net whose driver is weaker than ``sg13g2_buf_4``, or whose load on an output is above 10 fF, must take the difference out of the chip's share.
 The hand-off SDC of each mode holds the same budgets, each referred to the register nearest the mean clock arrival at both corners (``-reference_pin``).
-Sign-off (run ``signoff_release``) puts that mean arrival 1.89 ns (slow) and 0.81 ns (fast) after the ``core_clk`` pin, and 0.49 ns and 0.21 ns after the ``hclk`` pin.
+Sign-off puts that mean arrival 1.90 ns (slow) and 0.81 ns (fast) after the ``core_clk`` pin, and 0.50 ns and 0.21 ns after the ``hclk`` pin, in release 1.1 (run @@ECO_RUN@@) as in release 1.0 (run ``signoff_release``, 1.89 ns and 0.81 ns, 0.49 ns and 0.21 ns).
 
 Clocks and resets
 =================
@@ -166,6 +167,11 @@ A wrong P makes the solver look for the echo at the wrong delay, and the taps th
 
 To reload the table, software clears ``SOLVER_ENABLE``, waits for ``STATUS.SOLVE_BUSY`` to read 0, writes the table and sets the enable again.
 A core reset does not clear the table.
+
+From release 1.1, ``CLIP_COUNT`` (offset 0x024) counts the cancelled samples that left at full scale on either part since the last write to it or the last core reset, and holds at 65,535.
+A count that rises from one read to the next while the taps are converged means that the coupling loop is near instability: software can lower ``STEP`` or stop the solver before the repeater oscillates.
+Any write clears it; an AHB reset alone leaves it.
+In release 1.0 the offset is unmapped and answers ERROR, so software can tell the two releases apart.
 
 Memories
 ========
@@ -257,16 +263,16 @@ There are eight ``core_clk`` chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and 
      - 617
    * - 3
      - core_clk
-     - 613
+     - 614
    * - 4
      - core_clk
-     - 615
+     - 620
    * - 5
      - core_clk
-     - 615
+     - 620
    * - 6
      - core_clk
-     - 615
+     - 621
    * - 7
      - core_clk
      - 615
@@ -274,7 +280,8 @@ There are eight ``core_clk`` chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and 
      - hclk
      - 100
 
-The lengths are those of the scan stage's report (``build/flow/3_scan.log``), and they add up to the 5,021 scan flops of the hand-off netlist.
+The lengths are those of the ECO's chain report (``build/eco/clip_count/layout/scan_chains.log``), and they add up to the 5,038 scan flops of the hand-off netlist.
+The ECO's 17 new flops joined chains 3 (1 flop), 4 (5), 5 (5) and 6 (6); release 1.0's chains 3 to 6 held 613, 615, 615 and 615 flops.
 The scan shift simulation (``make scan-shift``), run on the hand-off netlist of the same layout as ``make signoff`` runs it, measured the same nine lengths.
 
 Both inputs must be low in operation.
@@ -289,13 +296,13 @@ The block's supply pins are the TopMetal1 stripes of VDD and VSS in the pin tabl
 TopMetal2 is left to the chip.
 The static drop limit of 3% per rail is shared between the block and the chip grid above it, since their drops add.
 The chip must run TopMetal2 straps east to west across the block's TopMetal1 stripes, at least 10 um wide and at most 150 um apart per net, VDD and VSS alternating, fed from both the west and the east, with a TopVia2 array at every crossing.
-Fed only at those crossings, the block drops 0.23% on VDD and 0.24% on VSS at the workload's power (run ``signoff_release``), within its share of 0.5% per rail, so the chip grid, its straps over the block included, may drop 2.5% per rail (:doc:`specification`, section Power).
+Fed only at those crossings, the release 1.1 layout drops @@STRAP_VDD@@ on VDD and @@STRAP_VSS@@ on VSS at the workload's power (release run of 1.1; release 1.0: 0.23% and 0.24%), within its share of 0.5% per rail, so the chip grid, its straps over the block included, may drop 2.5% per rail (:doc:`specification`, section Power).
 
 Hand-off views
 ==============
 
 The top-level owner receives the GDS, the LEF abstract, the final netlist, the SPEF, Liberty timing models at the slow and fast corners, and the SDC of each mode, all from the run that signs the block off.
-``make handoff`` builds them into ``build/handoff``, every one from the DEF that sign-off reads (``build/flow/6_final.def``).
+``make signoff`` builds them into ``build/handoff``, every one from the DEF that the ECO's sign-off reads (``build/eco/clip_count/layout/6_final.def``), and the 1.0 layout's views into ``build/handoff_1.0``; ``make handoff`` alone writes the 1.0 views into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +369,8 @@ The manifest starts with the line ``loop_canceller hand-off views`` and holds th
      - the time of writing, UTC
    * - ``built from``
      - the DEF the views come from
+   * - ``release``, ``eco``, ``configuration``
+     - the release the views belong to (1.1), the ECO's patch with its sha256, and the sign-off configuration that judges the layout
    * - ``sign-off run``, ``sign-off report``
      - the log and the report of the sign-off run, added by signing
    * - ``verdict``, ``exit status``
@@ -369,7 +378,8 @@ The manifest starts with the line ``loop_canceller hand-off views`` and holds th
    * - ``run date``, ``signed``
      - the time of that log and of signing, UTC
 
-Below the fields, the section ``database`` gives the sha256, key and path of each file of the sign-off configuration (the synthesized netlist, the final DEF and the GDS), and the section ``views`` the sha256 and name of each view.
+Below the fields, the section ``database`` gives the sha256, key and path of each file of the sign-off configuration (the synthesized netlist, the final DEF and the GDS, and for the ECO the 1.0 DEF it started from as ``frozen.start``), and the section ``views`` the sha256 and name of each view.
+The GDS is written without time stamps, so a rebuild from the same DEF gives the same file and the manifest proves every view.
 
 Every signal pin of the LEF abstract carries the antenna areas of the cells that its net meets inside the block, summed from the kit's cell LEF, so that the chip router can judge the nets that enter or leave the block.
 An input pin has the gate area (``ANTENNAGATEAREA``) of every gate on its net, mostly a port buffer or a delay cell that hold repair put in its place, and the diffusion area of an antenna diode where its net has one.
