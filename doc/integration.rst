@@ -113,7 +113,7 @@ The constraints are arranged by clock and interface:
 
 A chip net whose driver is weaker than ``sg13g2_buf_4``, or whose load on an output is above 10 fF, must take the difference out of the chip's share.
 The hand-off SDC of each mode holds the same budgets, each referred to the register nearest the mean clock arrival at both corners (``-reference_pin``).
-Sign-off puts that mean arrival 1.90 ns (slow) and 0.81 ns (fast) after the ``core_clk`` pin, and 0.50 ns and 0.21 ns after the ``hclk`` pin, in release 1.1 (run @@ECO_RUN@@) as in release 1.0 (run ``signoff_release``, 1.89 ns and 0.81 ns, 0.49 ns and 0.21 ns).
+Sign-off puts that mean arrival 1.90 ns (slow) and 0.81 ns (fast) after the ``core_clk`` pin, and 0.50 ns and 0.21 ns after the ``hclk`` pin, in release 1.1 (run ``signoff_clip_count``) as in release 1.0 (run ``signoff_release``, 1.89 ns and 0.81 ns, 0.49 ns and 0.21 ns).
 
 Clocks and resets
 =================
@@ -296,7 +296,7 @@ The block's supply pins are the TopMetal1 stripes of VDD and VSS in the pin tabl
 TopMetal2 is left to the chip.
 The static drop limit of 3% per rail is shared between the block and the chip grid above it, since their drops add.
 The chip must run TopMetal2 straps east to west across the block's TopMetal1 stripes, at least 10 um wide and at most 150 um apart per net, VDD and VSS alternating, fed from both the west and the east, with a TopVia2 array at every crossing.
-Fed only at those crossings, the release 1.1 layout drops @@STRAP_VDD@@ on VDD and @@STRAP_VSS@@ on VSS at the workload's power (release run of 1.1; release 1.0: 0.23% and 0.24%), within its share of 0.5% per rail, so the chip grid, its straps over the block included, may drop 2.5% per rail (:doc:`specification`, section Power).
+Fed only at those crossings, the release 1.1 layout drops 0.228% on VDD and 0.235% on VSS at the workload's power of the run ``signoff_clip_count`` (``runs/eco_clip_count.rst``; release 1.0: 0.227% and 0.235%), within its share of 0.5% per rail, so the chip grid, its straps over the block included, may drop 2.5% per rail (:doc:`specification`, section Power).
 
 Hand-off views
 ==============

@@ -2,7 +2,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 45ddef5, tagged ``v1.0``.
+Release 1.0 is commit 45ddef5, which is what a chip team checks out. The tag ``v1.0`` was made in a working copy and did not reach the landed history.
 It was cloned into an empty folder and built with ``make signoff SIGNOFF_FLAGS=--release``, which synthesized, laid out and streamed the block, wrote the hand-off views and their manifest, ran the whole sign-off as a release run, which compared its figures with ``runs/signoff.csv``, and ran the project's scripts.
 Nothing was open: ``signoff/pending`` and ``tb/pending`` do not exist.
 The DEF has the sha256 2c7451df (first eight digits), the same as that of the recorded run ``signoff_release`` (:doc:`signoff_release`), so the figures of that record and of the README stand for the release.
@@ -111,6 +111,14 @@ The manifest that the run signed, beside the views in ``build/handoff``:
    7dfaf4c09525d1e916d4279628ee1ea8837c19df3eff557b42584d60c1dd85f8  loop_canceller_shift.sdc
    16d23fc9236cc24ed0b80c6f1ce12d0ee76ad676ccf6c3a21fe1fa4cc0af8da4  loop_canceller_slow.lib
    b6a284c7b3b36f480147952382c63525fc14d5d33b824f6b7f873dfe86b634af  loop_canceller_slow.spef
+
+Views rebuilt later
+===================
+
+On 2026-12-20 the 1.0 views were written again from the same DEF (sha256 2c7451df) at commit ec6b7a1, with ``make handoff HANDOFF=build/handoff_1.0``.
+Every view had the sum that the manifest above gives, except the GDS: the GDS writer then put the time of writing into the library and structure headers (the BGNLIB and BGNSTR records), so the same DEF gave a new sha256 at each write (1fdaa4be here, b433cc2c in a later clone).
+From commit fc0aa31 the GDS is written without time stamps, and the same DEF gives 7ab7a4f7 at every write; the layout inside is unchanged, and the release 1.0 DEF, netlist, SPEF, Liberty, LEF and SDC repeat bit for bit.
+The routed picture of release 1.0 is ``layout_1.0.png``.
 
 Not checked
 ===========

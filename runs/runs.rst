@@ -165,3 +165,39 @@ The commit is the one whose RTL and scripts the run used.
      - 14 tracks on 13 edges (same DEF as above)
      - 0
      - core 2.23, cells 1.129
+   * - ECO ``clip_count``, layout stage on the 1.0 database (commit 810f299; the same DEF from 7f351dd)
+     - :doc:`eco_clip_count`
+     - ECO to GDS
+     - +0.156 (flow)
+     - 0 (flow)
+     - +0.221 / +0.076 (flow)
+     - incremental route: 35 edges over by 41 tracks, all with free tracks
+     - 0
+     - core 2.23, cells 1.132
+   * - ECO ``clip_count``, first whole sign-off (not recorded)
+     - :doc:`eco_clip_count`
+     - sign-off, failed only on its record: no row in runs/signoff.csv yet
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - as above
+     - 0
+     - core 2.23, cells 1.132
+   * - equiv of the ECO's configuration with the 1.0 DEF in place of the ECO's (one check)
+     - :doc:`eco_clip_count`
+     - sign-off equiv, failed as it must: 19 registers differ, 17 without partner
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff_clip_count``, ECO recorded (commit 2b1818e)
+     - :doc:`eco_clip_count`
+     - sign-off, PASS, figures written to runs/signoff.csv
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - as above
+     - 0
+     - core 2.23, cells 1.132

@@ -18,3 +18,22 @@ loop_canceller,synth_cells,30048
 loop_canceller,tap_update_margin_cycles,1951
 loop_canceller,timed_endpoints,31520
 loop_canceller,wire_length_um,3.02309e+06
+loop_canceller_clip_count,bench_bus_latency_cycles,2
+loop_canceller_clip_count,bench_cycles_per_sample,16
+loop_canceller_clip_count,bench_sample_latency_cycles,3
+loop_canceller_clip_count,bench_tap_update_cycles,59953
+loop_canceller_clip_count,bench_taps,32
+loop_canceller_clip_count,cell_area_um2,660440
+loop_canceller_clip_count,core_area_um2,2.22531e+06
+loop_canceller_clip_count,die_area_um2,2.29695e+06
+loop_canceller_clip_count,excepted_endpoints,13780
+loop_canceller_clip_count,exceptions,10
+loop_canceller_clip_count,hold_slack_ns,0.079068
+loop_canceller_clip_count,max_delays_ns,7.5
+loop_canceller_clip_count,period_ns,7.5
+loop_canceller_clip_count,power_mw,44.0115
+loop_canceller_clip_count,setup_slack_ns,0.145134
+loop_canceller_clip_count,synth_cells,30123
+loop_canceller_clip_count,tap_update_margin_cycles,1951
+loop_canceller_clip_count,timed_endpoints,31622
+loop_canceller_clip_count,wire_length_um,3.06099e+06
