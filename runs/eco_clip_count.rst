@@ -192,7 +192,8 @@ Timing, power and area
      - 0.228% / 0.235%
 
 The shift-mode figure is the bound of 7.5 ns on the crossing from the AHB slave's held address into ``read_data``: the new read mux (a branch buffer into a ``sg13g2_nand3_1`` that drives 52 fF) took 0.30 ns of it, and with 1.29 ns left the path stayed above the repair's margin of 0.15 ns.
-The worst hold endpoint at the fast corner is now the scan input of ``u_echo_filter.g_lane[0].u_lane.g_tap[9].tap_value[5]``, behind a hold buffer of release 1.0, at +0.079 ns; no ECO cell lies on that path or its clocks.
+The worst hold endpoint at the fast corner is the same as in release 1.0, the scan input of ``u_echo_filter.g_lane[0].u_lane.g_tap[9].tap_value[5]`` behind a hold buffer, and went from +0.096 to +0.079 ns.
+No ECO cell lies on that path or its clocks, and the wires of its clock nets are unchanged in the DEF; the capture clock arrives 18 ps later because the net from ``clkbuf_leaf_3_core_clk`` to the tap's clock gate carries 3.7 fF more (69.0 to 72.7 fF at the fast corner), which rerouted and new wires beside it add, and the gate passes the slower edge on (compared in the fast hold reports of this run and of the 1.0 release run).
 
 Paths that the ECO does not repair
 ----------------------------------

@@ -201,3 +201,21 @@ The commit is the one whose RTL and scripts the run used.
      - as above
      - 0
      - core 2.23, cells 1.132
+   * - release run from a clean clone (commit b37c41b), 1.0 configuration
+     - :doc:`release_1.1`
+     - sign-off, release
+     - +0.142
+     - 0
+     - +0.218 / +0.096
+     - 14 tracks on 13 edges (the 1.0 DEF)
+     - 0
+     - core 2.23, cells 1.129
+   * - release run from a clean clone (commit b37c41b), ECO ``clip_count``
+     - :doc:`release_1.1`
+     - sign-off, release
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - as the ECO rows above (same DEF)
+     - 0
+     - core 2.23, cells 1.132
