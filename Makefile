@@ -94,8 +94,9 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py
 # views for the top level, all from the DEF that sign-off reads, each corner's timing model in a session of its own,
 # with the antenna areas of the cells behind each pin and a manifest that marks the set unsigned
 # the signed layout that the views and the project's scripts read: the 1.0 final layout unless a caller
-# names another, such as an ECO's
+# names another, such as an ECO's, with the spare list of a layout that has spares
 SIGNED ?= $(FINAL)
+SPARES ?=
 HANDOFF_SOURCE = $(SIGNED).def
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_MANIFEST_ARGS ?=
@@ -113,6 +114,7 @@ handoff: $(SIGNED).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_ant
 	$(call handoff_run,HANDOFF_LEF=$(HANDOFF_WORK)/abstract.lef ANTENNA_OUTPUT=$(HANDOFF)/loop_canceller.lef,scripts/handoff_antenna.tcl,handoff_antenna)
 	grep '^antenna:' $(HANDOFF_WORK)/handoff_antenna.log
 	cp $(SIGNED).gds $(HANDOFF)/loop_canceller.gds
+	$(if $(SPARES),cp $(SPARES) $(HANDOFF)/loop_canceller_spares.tsv)
 	python3 scripts/handoff_manifest.py write --views $(HANDOFF) --config $(SIGNOFF_CONFIG) --source $(HANDOFF_SOURCE) \
 	  --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_ARGS)
 	ls $(HANDOFF)
@@ -221,7 +223,7 @@ check-floorplan: $(PLACED).odb
 check-floorplan-final:
 	@test -f $(SIGNED).def || { echo "check-floorplan-final: no $(SIGNED).def"; exit 1; }
 	@mkdir -p $(SCRIPTS_BUILD)
-	CHECK_DEF=$(SIGNED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl \
+	CHECK_DEF=$(SIGNED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl CHECK_SPARES=$(SPARES) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(SCRIPTS_BUILD)/check_floorplan_final.log 2>&1; \
 	  status=$$?; grep -v "^\[INFO" $(SCRIPTS_BUILD)/check_floorplan_final.log; exit $$status
 check-floorplan-fails: $(PLACED).odb
@@ -272,3 +274,4 @@ include signoff.mk
 include ir.mk
 include docs.mk
 include eco.mk
+include spares.mk
