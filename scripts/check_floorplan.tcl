@@ -1,4 +1,5 @@
 source $::env(CHECK_SETTINGS)
+source [file join [file dirname [info script]] .. flow report.tcl]
 set failures 0
 proc result {ok name text} {
     if {$ok} {
@@ -316,9 +317,30 @@ for {set index 0} {$index < 9} {incr index} {
     if {$previous ne "" && [string match *first_stage* [$previous getName]]} { lappend chain_faults "chain $index ends on [$previous getName]" }
     lappend lengths $length
 }
-set unchained [expr {[dict size $flops] - [dict size $visited]}]
 result [expr {![llength $chain_faults]}] "scan chains" "9 chains of $lengths flops[expr {[llength $chain_faults] ? ", faults: [lrange $chain_faults 0 5]" : ""}]"
-result [expr {$unchained == 0}] "scan coverage" "$unchained of [dict size $flops] scan flops on no chain"
+
+# listed spare flops with a tied clock may stay off the chains
+set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+set spares {}
+if {$spare_list ne "" && [catch {tied_spares $spare_list} spares]} {
+    result 0 "spare list" $spares
+    set spares {}
+}
+set unchained {}
+set excused 0
+dict for {inst root} $flops {
+    if {[dict exists $visited $inst]} continue
+    if {[$inst getName] in $spares} {
+        incr excused
+    } else {
+        lappend unchained [$inst getName]
+    }
+}
+set coverage "[llength $unchained] of [dict size $flops] scan flops on no chain"
+if {$spare_list ne ""} { append coverage ", $excused spare flops with tied clocks excused" }
+if {[llength $unchained]} { append coverage ": [lrange $unchained 0 5]" }
+result [expr {![llength $unchained]}] "scan coverage" $coverage
+
 set core_lengths [lrange $lengths 0 7]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
