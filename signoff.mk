@@ -16,7 +16,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2
 FINAL_LAYOUT = $(SIGNED)
 FINAL_NETLIST ?= $(HANDOFF)/loop_canceller.v
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails route-ratio route-ratio-fails clock-report clock-report-fails \
+.PHONY: scan-shift scan-shift-fails spares-checks-fails four-state four-state-fails route-ratio route-ratio-fails clock-report clock-report-fails \
 	reset-trunk reset-trunk-fails signoff signoff-scripts ci
 
 # scan shift through every chain: $(call scan_shift,NETLIST,LOG)
@@ -24,7 +24,7 @@ SCAN_NETLIST ?= $(PLACED).v
 SCAN_REPORT ?= $(SCAN).log
 scan_shift = $(if $(four_state_run),,$(error tools/tools.mk has no four_state_run)) \
 	mkdir -p $(SCRIPTS_BUILD)/scan_shift; \
-	lengths=$$(python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(1)) || exit 1; \
+	lengths=$$(python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(1) $(if $(SPARES),--spares $(SPARES))) || exit 1; \
 	printf '%s\n' scripts/scan_shift_tb.sv $(1) $(KIT_MODELS) > $(2).f; \
 	$(call four_state_run,scan_shift_tb,$(2).f,$$lengths) > $(2) 2>&1; \
 	status=$$?; grep '^chain\|^SCAN' $(2); \
@@ -43,6 +43,43 @@ scan-shift-fails: $(PLACED).odb
 	@grep -q '^SCAN FAIL: 1 of 9 chains' $(SCRIPTS_BUILD)/scan_shift/skipped.log
 	@grep '^chain 3' $(SCRIPTS_BUILD)/scan_shift/skipped.log
 	@echo "scan-shift-fails: the shift failed on the broken chain, as it must"
+
+# two tied spare flops in free sites of the placed layout, checked with a spare list that names both and
+# with one that leaves the second out: the scan-chain count, the floorplan check's scan coverage and the
+# stage report must pass the first and fail the second
+SPARES_CHECKS := $(SCRIPTS_BUILD)/spares_checks
+SPARES_FLOP := $(SPARES_CHECKS)/spare_flop
+spares_scan = python3 scripts/scan_chains.py --report $(SCAN).log --netlist $(SPARES_FLOP).v --spares $(SPARES_FLOP)_$(1).tsv
+spares_floorplan = CHECK_DEF=$(SPARES_FLOP).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl \
+	CHECK_SPARES=$(SPARES_FLOP)_$(1).tsv openroad -exit -no_splash scripts/check_floorplan.tcl
+spares_stage = mkdir -p $(SPARES_CHECKS)/$(1) && FLOW_BUILD=$(SPARES_CHECKS)/$(1) FLOW_SDC=constraints/func.sdc \
+	FLOW_INPUT_DB=$(SPARES_FLOP).odb FLOW_SPARES=$(SPARES_FLOP)_$(1).tsv $(call layout_run,tests/cases/stage_report_spares.tcl)
+spares-checks-fails: $(PLACED).odb
+	@rm -rf $(SPARES_CHECKS) && mkdir -p $(SPARES_CHECKS)
+	FLOW_INPUT_DB=$(PLACED).odb FLOW_OUTPUT=$(SPARES_FLOP) $(call layout_run,tests/cases/spare_flop_unlisted.tcl) \
+		> $(SPARES_CHECKS)/build.log 2>&1 || { tail -n 5 $(SPARES_CHECKS)/build.log; exit 1; }
+	@$(call spares_scan,listed) > $(SPARES_CHECKS)/scan_listed.log 2>&1 || { cat $(SPARES_CHECKS)/scan_listed.log; \
+		echo "spares-checks-fails: the scan-chain count failed with both spares listed"; exit 1; }
+	@grep '^scan chains: 2 spare flops with tied clocks off the chains' $(SPARES_CHECKS)/scan_listed.log
+	@$(call spares_floorplan,listed) > $(SPARES_CHECKS)/floorplan_listed.log 2>&1 || { grep '^FAIL' $(SPARES_CHECKS)/floorplan_listed.log; \
+		echo "spares-checks-fails: the floorplan check failed with both spares listed"; exit 1; }
+	@grep '^PASS scan coverage: 0 of [0-9]* scan flops on no chain, 2 spare flops with tied clocks excused$$' $(SPARES_CHECKS)/floorplan_listed.log
+	@$(call spares_stage,listed) > $(SPARES_CHECKS)/stage_listed.log 2>&1 || { tail -n 5 $(SPARES_CHECKS)/stage_listed.log; \
+		echo "spares-checks-fails: the stage report failed with both spares listed"; exit 1; }
+	@grep '^spares: 2 spare flops unclocked' $(SPARES_CHECKS)/stage_listed.log
+	@if $(call spares_scan,unlisted) > $(SPARES_CHECKS)/scan_unlisted.log 2>&1; then \
+		echo "spares-checks-fails: the scan-chain count passed a tied flop left out of the spare list"; exit 1; fi
+	@grep '^scan chains: scan flop spare_01_sdfrbpq_1_2 has its clock pin on a tie net and is no spare in' $(SPARES_CHECKS)/scan_unlisted.log
+	@if $(call spares_floorplan,unlisted) > $(SPARES_CHECKS)/floorplan_unlisted.log 2>&1; then \
+		echo "spares-checks-fails: the floorplan check passed a tied flop left out of the spare list"; exit 1; fi
+	@grep '^FAIL scan coverage: 1 of [0-9]* scan flops on no chain, 1 spare flops with tied clocks excused: spare_01_sdfrbpq_1_2$$' \
+		$(SPARES_CHECKS)/floorplan_unlisted.log
+	@if $(call spares_stage,unlisted) > $(SPARES_CHECKS)/stage_unlisted.log 2>&1; then \
+		echo "spares-checks-fails: the stage report passed a tied flop left out of the spare list"; exit 1; fi
+	@grep -q 'spares: constraints leave gaps' $(SPARES_CHECKS)/stage_unlisted.log
+	@! grep -q 'spare_01_sdfrbpq_1_1/CLK' $(SPARES_CHECKS)/stage_unlisted.log
+	@grep '^  spare_01_sdfrbpq_1_2/CLK$$' $(SPARES_CHECKS)/stage_unlisted.log
+	@echo "spares-checks-fails: the three checks failed on the unlisted spare flop, as they must"
 
 # control outputs known after each reset, in the testbench's four-state run on the RTL and on a netlist,
 # where scan_out comes from the last flop of each chain rather than a tie
@@ -159,17 +196,23 @@ reset-trunk-fails:
 	@grep -q "has no routing rule" $(RESET_TRUNK_REPORT)/without_rule.log
 	@echo "reset-trunk-fails: the net without its rule failed, as it must"
 
-# the 1.0 layout rebuilt to GDS and signed, then the clip_count ECO applied to it and signed, with the
-# hand-off views written from the ECO's layout; then the project's scripts on both layouts, of which the
-# first signs the views' manifest with the ECO run's verdict
+# the 1.0 layout rebuilt to GDS and signed, the clip_count ECO applied to it and signed, then the spares added
+# to that and signed, with the hand-off views written from the spare layout; then the project's scripts on all
+# three layouts, of which the first signs each set of views with its own run's verdict
 SIGNOFF_STEPS := handoff-sign handoff-sign-fails handoff-timing handoff-timing-fails handoff-antenna-fails \
 	check-floorplan-final scan-shift four-state route-ratio clock-report clock-report-fails reset-trunk reset-trunk-fails \
 	ir-straps ir-straps-fails pin-table-check pin-table-fails
 SIGNOFF_LOGS = $(SCRIPTS_BUILD)/signoff
 ECO_VARS = SIGNED=$(ECO_SIGNED) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/loop_canceller_$(ECO_NAME) \
 	SCRIPTS_BUILD=build/scripts/$(ECO_NAME) IR_BUILD=build/ir/$(ECO_NAME) SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.log \
-	BENCH_SRC=$(ECO_COPY)/ BENCH_BUILD=$(ECO_COPY)/bench HANDOFF_RELEASE=1.1 'HANDOFF_MANIFEST_ARGS=--eco $(ECO_PATCH)'
-# the 1.0 layout keeps its own views beside those of the ECO
+	BENCH_SRC=$(ECO_COPY)/ BENCH_BUILD=$(ECO_COPY)/bench HANDOFF=build/handoff_1.1 HANDOFF_RELEASE=1.1 \
+	'HANDOFF_MANIFEST_ARGS=--eco $(ECO_PATCH)'
+# the spares keep the 1.1 function, chains and bench
+SPARE_VARS = SIGNED=$(SPARE_SIGNED) SIGNOFF_CONFIG=$(SPARE_CONFIG) SIGNOFF_OUT=build/signoff/loop_canceller_spares \
+	SCRIPTS_BUILD=build/scripts/spares IR_BUILD=build/ir/spares SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.log SPARES=$(SPARE_LIST) \
+	BENCH_SRC=$(ECO_COPY)/ BENCH_BUILD=$(ECO_COPY)/bench HANDOFF_RELEASE=1.2 \
+	'HANDOFF_MANIFEST_ARGS=--eco $(ECO_PATCH) --base 1.1=$(ECO_SIGNED).def --base 1.0=$(FINAL).def'
+# the 1.0 layout keeps its own views beside those of 1.1 and 1.2
 BASE_VARS = HANDOFF=build/handoff_1.0
 signoff:
 	$(SUBMAKE) synth floorplan place cts route eco gds
@@ -180,9 +223,13 @@ signoff:
 	$(SUBMAKE) eco-layout
 	$(SUBMAKE) handoff $(ECO_VARS)
 	$(SUBMAKE) signoff-run $(ECO_VARS)
+	$(SUBMAKE) spares-layout
+	$(SUBMAKE) handoff $(SPARE_VARS)
+	$(SUBMAKE) signoff-run $(SPARE_VARS)
 	@status=0; \
 	echo "scripts on the 1.0 layout"; $(SUBMAKE) signoff-scripts $(BASE_VARS) || status=1; \
 	echo "scripts on the $(ECO_NAME) layout"; $(SUBMAKE) signoff-scripts $(ECO_VARS) || status=1; \
+	echo "scripts on the spare layout"; $(SUBMAKE) signoff-scripts $(SPARE_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(SPARE_STEPS)' || status=1; \
 	exit $$status
 
 # one whole run of the named configuration, its log and exit status kept for the scripts
@@ -235,6 +282,7 @@ ci:
 	step model-test $(MAKE) --no-print-directory -f model.mk model-test; \
 	step scan-shift $(SUBMAKE) scan-shift; \
 	step scan-shift-fails $(SUBMAKE) scan-shift-fails; \
+	step spares-checks-fails $(SUBMAKE) spares-checks-fails; \
 	step four-state $(SUBMAKE) four-state; \
 	step four-state-fails $(SUBMAKE) four-state-fails; \
 	step route-ratio-fails $(SUBMAKE) route-ratio-fails; \
@@ -245,6 +293,8 @@ ci:
 	step eco-model-test $(SUBMAKE) eco-model-test; \
 	step bench-clip-fails $(SUBMAKE) bench-clip-fails; \
 	step eco-cones-fails $(SUBMAKE) eco-cones-fails; \
+	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
+	step spare-list-fails $(SUBMAKE) spare-list-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -256,3 +306,13 @@ eco-handoff:
 	$(SUBMAKE) handoff $(ECO_VARS)
 eco-scripts:
 	$(SUBMAKE) signoff-scripts $(ECO_VARS)
+
+# the spare layout's views, run and scripts alone, after make signoff or a run of its configuration
+SPARE_STEPS := spare-reach
+.PHONY: spares-handoff spares-signoff-run spares-scripts
+spares-signoff-run:
+	$(SUBMAKE) signoff-run $(SPARE_VARS)
+spares-handoff:
+	$(SUBMAKE) handoff $(SPARE_VARS)
+spares-scripts:
+	$(SUBMAKE) signoff-scripts $(SPARE_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(SPARE_STEPS)'

@@ -118,6 +118,11 @@ def write(arguments):
     if arguments.eco:
         with open(arguments.eco, "rb") as handle:
             fields["eco"] = f"{arguments.eco} sha256 {hashlib.sha256(handle.read()).hexdigest()}"
+    for base in arguments.base:
+        release, _, path = base.partition("=")
+        if not release or not path:
+            raise SystemExit(f"handoff-manifest: --base {base} is not RELEASE=DEF")
+        fields[f"base {release}"] = f"{path} sha256 {sha256(path)}"
     fields["configuration"] = arguments.config
     database_sums = {key: (path, sha256(path)) for key, path in files.items()}
     save(os.path.join(arguments.views, MANIFEST), fields, database_sums, view_files(arguments.views))
@@ -199,6 +204,8 @@ def main():
     parser.add_argument("--source", help="the database file that the views were written from (write)")
     parser.add_argument("--release", help="the release that the views belong to (write)")
     parser.add_argument("--eco", help="the patch of the ECO that the layout carries (write)")
+    parser.add_argument("--base", action="append", default=[], metavar="RELEASE=DEF",
+                        help="a released layout that this one was made from (write)")
     parser.add_argument("--run-log", help="log of the sign-off run (sign)")
     parser.add_argument("--run-status", help="file with the run's exit status (sign)")
     parser.add_argument("--report", help="report.json of the sign-off run (sign)")
