@@ -97,3 +97,14 @@ spare-list-fails: $(SPARES_BAD)/groups.def
 		> $(SPARES_BAD)/tie/reach.log; then echo "spare-list-fails: the reach report passed a tie net with nine loads"; exit 1; fi
 	@grep '^spare reach: FAIL tie net spare_01_tie1_low of spare_01_tie1 has fanout 9, above 8$$' $(SPARES_BAD)/tie/reach.log
 	@echo "spare-list-fails: the list and the reach report failed on the tie cell with nine loads, as they must"
+
+# picture of the spare layout with the spares marked in red
+SPARE_PICTURE := $(SPARE_ROOT)/picture
+.PHONY: spares-picture
+spares-picture: $(SPARE_SIGNED).gds scripts/eco_picture.tcl scripts/eco_picture_marks.py
+	@mkdir -p $(SPARE_PICTURE)
+	QT_QPA_PLATFORM=offscreen PICTURE_START_DEF=$(ECO_SIGNED).def PICTURE_DEF=$(SPARE_SIGNED).def PICTURE_PNG=$(SPARE_PICTURE)/spares.png \
+	  PICTURE_MARKS=$(SPARE_PICTURE)/marks.txt PICTURE_WIDTH=1600 openroad -exit -no_splash scripts/eco_picture.tcl > $(SPARE_PICTURE)/picture.log 2>&1 \
+	  || (grep -v '^\[INFO' $(SPARE_PICTURE)/picture.log | tail -n 10; false)
+	python3 scripts/eco_picture_marks.py $(SPARE_PICTURE)/marks.txt $(SPARE_PICTURE)/spares.png $(SPARE_PICTURE)/spares_marked.png
+	convert $(SPARE_PICTURE)/spares_marked.png -resize 900x $(SPARE_PICTURE)/spares_small.png

@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
-Rows R12 to R15 come from a second reading of the plan, and rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout).
+Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), and rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout).
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +120,18 @@ Rows R12 to R15 come from a second reading of the plan, and rows E1 to E6 from t
      - medium
      - The ECO's repair works on new cells and nets only, with 1.0 cells fixed in size and place. A 1.0 path that would need repair is reported, not fixed by moving released cells.
      - the ECO's sign-off frozen check (placement and clock tree kept, with the removed cone cells and the new clock sinks listed) and its goals of no 1.0 cell moved or resized; the ECO stage's report of 1.0 paths short of margin (none)
+   * - F1
+     - The project's own checks count every scan flop. The scan-chain script requires the chain report to hold every ``sdfrbpq`` of the hand-off netlist, and the floorplan check's scan coverage compares every ``sdfrbp*`` with the flops reachable from ``scan_in``, so the two spare flops of each group fail ``make scan-shift`` and ``make check-floorplan-final``. The stage report's ``check_setup -no_clock`` stops on their tied clock pins.
+     - high
+     - The three checks read the spare list. A scan flop may stay off the chains and unclocked only if it is listed and its clock pin is on a tie net.
+     - ``make spares-checks-fails`` (two tied flops in the placed layout: all three checks pass with both listed and fail on the one left out); scan shift, floorplan check and stage report on the 1.2 layout
+   * - F2
+     - The register file and the AHB slave have no placement box, so a stage that looks for a box by the unit's name finds none, places no group inside it and counts zero groups there without an error.
+     - medium
+     - A control unit's area is the bounding box of its placed cells, and two groups go in free sites inside it. A group joins a placement box only where its sites lie inside one.
+     - the plan step stops on a unit with fewer than two groups; ``make spare-reach`` gives the groups per unit from the placed cells' boxes and ``make spare-reach-fails`` shows it failing on a register file without groups
+   * - F3
+     - A group with one ``buf_4`` and one ``buf_8`` cannot carry a change like 1.1, which needed 75 buffers for 247 cone cells and flops. Using a spare flop takes a clock leaf and a reset leaf, both buffers of the group. No group had a delay cell, although the worst fast hold slack (+0.079 ns) is on a scan input behind one, so a spare flop stitched into a chain could miss hold with no metal-only repair.
+     - medium
+     - Five buffers (two ``buf_2``, two ``buf_4``, one ``buf_8``) and two ``dlygate4sd3_1`` per group, 32 cells a group. The reach report lists the control units' released nets whose drivers already have eight loads.
+     - ``make spare-reach`` (reach per spare kind, nets at eight loads); the metal-only trial in ``runs/spares.rst``

@@ -5,8 +5,9 @@ Integration notes
 ``loop_canceller`` is a flat hard block for one ISDB-T gap-filler chip.
 It sits between the demodulator on its west side and the transmit-path remodulator on its east side.
 This chapter states what the chip must provide and what it receives.
-The pin positions, clock arrivals, macro placements and chain lengths below are those of release 1.1: the ``clip_count`` ECO (``CLIP_COUNT``, :doc:`interface`) laid into the signed 1.0 layout (``build/eco/clip_count/layout/6_final.def``, sha256 0475a7b6).
-The ECO keeps the ports, pins, outline, macros, grid and clock tree of release 1.0 (commit 45ddef5, ``build/flow/6_final.def``, sha256 2c7451df), so a chip built around 1.0 takes 1.1 without a change at its boundary; only the chain lengths, the netlist, the parasitics and the timing views change (``runs/eco_clip_count.rst``).
+The pin positions, clock arrivals, macro placements and chain lengths below are those of release 1.2: the release 1.1 layout with 37 groups of spare cells added (section Spare cells, ``build/spares/layout/6_final.def``).
+Release 1.1 is the ``clip_count`` ECO (``CLIP_COUNT``, :doc:`interface`) laid into the signed 1.0 layout (``build/eco/clip_count/layout/6_final.def``, sha256 0475a7b6), and release 1.0 is commit 45ddef5 (``build/flow/6_final.def``, sha256 2c7451df).
+Neither later release moves a pin, the outline, a macro, the grid or the clock tree, so a chip built around 1.0 takes 1.1 or 1.2 without a change at its boundary; the chain lengths, netlist, parasitics and timing views change with 1.1 (``runs/eco_clip_count.rst``), and the netlist, parasitics, timing views and spare list with 1.2 (``runs/spares.rst``).
 
 Connections
 ===========
@@ -280,7 +281,8 @@ There are eight ``core_clk`` chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and 
      - hclk
      - 100
 
-The lengths are those of the ECO's chain report (``build/eco/clip_count/layout/scan_chains.log``), and they add up to the 5,038 scan flops of the hand-off netlist.
+The lengths are those of the ECO's chain report (``build/eco/clip_count/layout/scan_chains.log``), which release 1.2 keeps, and they add up to the 5,038 chained scan flops of the hand-off netlist.
+The netlist of release 1.2 also holds 74 spare scan flops, which are on no chain and whose clocks are tied low (section Spare cells).
 The ECO's 17 new flops joined chains 3 (1 flop), 4 (5), 5 (5) and 6 (6); release 1.0's chains 3 to 6 held 613, 615, 615 and 615 flops.
 The scan shift simulation (``make scan-shift``), run on the hand-off netlist of the same layout as ``make signoff`` runs it, measured the same nine lengths.
 
@@ -302,7 +304,7 @@ Hand-off views
 ==============
 
 The top-level owner receives the GDS, the LEF abstract, the final netlist, the SPEF, Liberty timing models at the slow and fast corners, and the SDC of each mode, all from the run that signs the block off.
-``make signoff`` builds them into ``build/handoff``, every one from the DEF that the ECO's sign-off reads (``build/eco/clip_count/layout/6_final.def``), and the 1.0 layout's views into ``build/handoff_1.0``; ``make handoff`` alone writes the 1.0 views into ``build/handoff``.
+``make signoff`` builds them into ``build/handoff``, every one from the DEF that the spare configuration's sign-off reads (``build/spares/layout/6_final.def``), with the views of release 1.1 in ``build/handoff_1.1`` and those of release 1.0 in ``build/handoff_1.0``; ``make handoff`` alone writes the 1.0 views into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +341,10 @@ The top-level owner receives the GDS, the LEF abstract, the final netlist, the S
      - constraints
      - ``func``, ``shift``
      - ``constraints/func.sdc`` and ``constraints/shift.sdc`` read with both corners' parasitics, with each port budget referred to a register
+   * - ``loop_canceller_spares.tsv``
+     - spare list
+     -
+     - generated from the final DEF by ``scripts/spare_list.py`` (section Spare cells)
    * - ``manifest.txt``
      - manifest
      -
@@ -370,7 +376,9 @@ The manifest starts with the line ``loop_canceller hand-off views`` and holds th
    * - ``built from``
      - the DEF the views come from
    * - ``release``, ``eco``, ``configuration``
-     - the release the views belong to (1.1), the ECO's patch with its sha256, and the sign-off configuration that judges the layout
+     - the release the views belong to (1.2), the ECO's patch with its sha256, and the sign-off configuration that judges the layout
+   * - ``base 1.1``, ``base 1.0``
+     - the released layouts that this one was made from, each DEF with its sha256
    * - ``sign-off run``, ``sign-off report``
      - the log and the report of the sign-off run, added by signing
    * - ``verdict``, ``exit status``
@@ -378,7 +386,7 @@ The manifest starts with the line ``loop_canceller hand-off views`` and holds th
    * - ``run date``, ``signed``
      - the time of that log and of signing, UTC
 
-Below the fields, the section ``database`` gives the sha256, key and path of each file of the sign-off configuration (the synthesized netlist, the final DEF and the GDS, and for the ECO the 1.0 DEF it started from as ``frozen.start``), and the section ``views`` the sha256 and name of each view.
+Below the fields, the section ``database`` gives the sha256, key and path of each file of the sign-off configuration (the synthesized netlist, the final DEF and the GDS, and the released DEF that the layout started from as ``frozen.start``), and the section ``views`` the sha256 and name of each view.
 The GDS is written without time stamps, so a rebuild from the same DEF gives the same file and the manifest proves every view.
 
 Every signal pin of the LEF abstract carries the antenna areas of the cells that its net meets inside the block, summed from the kit's cell LEF, so that the chip router can judge the nets that enter or leave the block.
@@ -387,3 +395,72 @@ An output pin has the diffusion area (``ANTENNADIFFAREA``) of the cell that driv
 ``ahb_htrans[0]``, which the block does not read, meets no cell and has a gate area of 0.
 The partial metal and cut areas of the wires inside the block, as the abstract gives them, also stand on each pin.
 ``make handoff`` fails when a signal pin is left without its area.
+
+Spare cells
+===========
+
+Release 1.2 holds 37 groups of 32 spare cells, so that a later change of function can be made in the metal and via layers alone.
+A group holds 25 spares (two each of ``inv_2``, ``nand2_2``, ``nor2_2``, ``buf_2``, ``buf_4``, ``dlygate4sd3_1`` and ``sdfrbpq_1``, one each of ``and2_2``, ``or2_2``, ``xor2_1``, ``xnor2_1``, ``mux2_2``, ``a21oi_2``, ``o21ai_1``, ``nand3_1``, ``buf_8``, ``slgcp_1`` and ``tiehi``) and the seven ``tielo`` cells that tie their 50 inputs, at most eight on each.
+Spare outputs are open, and a spare flop has its clock, data, scan inputs and reset tied low, so it holds 0 and is on no chain (:doc:`specification`, section Release 1.2 spare cells).
+
+The spare list ``loop_canceller_spares.tsv`` gives every spare and tie cell with its kind, place (lower-left corner in um), orientation, group and the tie cell on each input.
+The reach below was measured on the final DEF by ``make spare-reach`` (run ``signoff_spares``); it is the distance, Manhattan and centre to centre, from a placed standard cell or a register to the nearest spare of each kind, and a row that names several kinds gives the largest figure among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Spares
+     - Cells, largest (um)
+     - Cells, 95% (um)
+     - Registers, largest (um)
+   * - ``inv_2``, ``nand2_2``, ``nor2_2``
+     - 74 each
+     - 240.3
+     - 187.7
+     - 237.3
+   * - ``and2_2``, ``or2_2``, ``xor2_1``, ``xnor2_1``, ``mux2_2``, ``a21oi_2``, ``o21ai_1``, ``nand3_1``
+     - 37 each
+     - 244.7
+     - 196.0
+     - 244.6
+   * - ``buf_2``, ``buf_4``
+     - 74 each
+     - 242.3
+     - 185.1
+     - 242.3
+   * - ``buf_8``
+     - 37
+     - 230.9
+     - 192.2
+     - 230.0
+   * - ``dlygate4sd3_1``
+     - 74
+     - 247.1
+     - 185.0
+     - 247.1
+   * - ``sdfrbpq_1``
+     - 74
+     - 233.7
+     - 184.3
+     - 233.5
+   * - ``slgcp_1``
+     - 37
+     - 234.8
+     - 191.3
+     - 234.8
+   * - ``tiehi``
+     - 37
+     - 247.7
+     - 195.3
+     - 247.1
+
+Every placed cell is within 250 um of a spare of each kind. The furthest lie inside the TMCC decoder (near 410, 860 um) and among the solver's second-half registers (near 570, 490 um), midway between groups of the grid.
+The register file (groups 12 and 15), the AHB slave (07 and 08) and the TMCC decoder (17, 21, 22, 23, 30 and 32) hold groups inside the bounding boxes of their cells.
+In those units 22 released nets are driven by a cell that already has eight loads, the kit's limit (3 in the register file, 2 in the AHB slave, 17 in the TMCC decoder); a change can only add a load to such a signal through a spare buffer.
+
+A metal-only change keeps every base layer through contact: ``NWell``, ``Activ``, ``GatPoly``, ``pSD``, ``nSD``, ``ThickGateOx`` and ``Cont``, and the SRAMs' own layers.
+It may change ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
+``TopVia1`` and ``TopMetal1`` carry the supply grid and the block's supply pins, and must stay as they are.
+Such a change is signed off with a ``[frozen]`` table whose start is the release 1.2 final DEF and whose ``keep`` holds ``base_layers`` (the same cells in the same places, fill included) beside ``logic``, ``pins`` and ``clock_tree``, and with equivalence proved against the changed RTL's synthesis.
+A spare flop that a change uses must be stitched into a chain and hung on the clock and reset trees, with its chain's length updated in the chain report.

@@ -629,6 +629,95 @@ The sizes below were derived from the two netlists by ``make eco-cones`` before 
 
 Each new flop joins the shortest of the three core chains that pass nearest to it, behind that chain's nearest flop, and the eight core chains must stay within the floorplan check's balance of 3 flops or 2% of the longest. The counter's flops sit together and fill three chains; ``clip_pulse`` sits beside the output register at the west edge and joins a chain there.
 
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 adds groups of spare cells to the signed 1.1 layout, so that a later change of function can be made in the metal and via layers alone.
+Nothing of the function changes: the RTL, model, cases, testbench, constraints and synthesized netlist are those of release 1.1, and no 1.1 cell moves or changes size.
+
+The group's kinds follow the one functional change made so far.
+The 1.1 counter needed about one buffer for every three cone cells (branch buffers, clock and reset leaves and a repeater), and its worst fast-corner hold slack lies on a scan input behind a delay cell.
+A group therefore holds five buffers of the clock tree's own kinds, so that a spare can become a clock or reset leaf, a branch buffer or a repeater, two hold delay cells, and the design's scan flop and clock gate.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Inputs
+   * - ``inv_2``, ``nand2_2``, ``nor2_2``
+     - 2 each
+     - 10
+   * - ``and2_2``, ``or2_2``, ``xor2_1``, ``xnor2_1``, ``mux2_2``, ``a21oi_2``, ``o21ai_1``, ``nand3_1``
+     - 1 each
+     - 19
+   * - ``buf_2``, ``buf_4``
+     - 2 each
+     - 4
+   * - ``buf_8``
+     - 1
+     - 1
+   * - ``dlygate4sd3_1``
+     - 2
+     - 2
+   * - ``sdfrbpq_1``
+     - 2
+     - 10
+   * - ``slgcp_1``
+     - 1
+     - 3
+   * - ``tiehi`` (spare, output open)
+     - 1
+     - 0
+   * - ``tielo`` (ties the group's inputs)
+     - 7
+     - 
+   * - Total
+     - 32
+     - 50
+
+Every spare input is tied low by one of the group's seven ``tielo`` cells, at most eight inputs on each, which is the kit's fanout limit.
+No input floats and no gate input is wired to a rail, so a metal-only change can cut a tie and reconnect the pin.
+Spare outputs are left open.
+A spare flop has its clock, data, scan data and scan enable tied low and its reset held active, so its output is a known 0 and nothing in a group switches.
+Spare flops are on no scan chain and take no clock or reset from the trees; a change that uses one stitches it in then.
+Spares and their tie nets are dont_touch, so no repair step uses or sizes them.
+Instances are named ``spare_<group>_<kind>_<n>`` and tie cells ``spare_<group>_tie<n>``, with groups numbered from 01 at the south-west, row by row.
+
+Each group is a compact cluster in free sites of one or two adjacent rows, inside a window 70 to 200 um wide.
+The single-instance kinds sit nearest the window's centre, the pairs outside them and the tie cells at the ends.
+The groups lie on a staggered grid: nodes 380 um apart along a row, rows 190 um apart, alternate rows shifted by 190 um, so that each node serves a diamond of 190 um Manhattan radius.
+The grid's phase is the one that leaves the fewest nodes with at least 200 placed cells nearest them.
+A node on a macro, its halo or a channel between macros moves to the nearest free rows, and a group whose sites lie inside a placement box joins that box.
+Every placed standard cell must lie within 250 um (Manhattan, centre to centre) of a spare of each kind.
+Where the group's spread and a moved node leave a place further away, a further group goes at the furthest place, until the bound holds.
+
+The register file, the AHB slave and the TMCC decoder are where a change of function most often lands, and each holds at least two groups inside the bounding box of its placed cells.
+The register file and the AHB slave have no placement box of their own, so that box is found from the cells.
+
+The plan step (``make spares-plan``) derived the following from the 1.1 final database before the layout stage ran, and the goals of the spare sign-off follow from it.
+
+.. list-table:: Spare sizes
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+   * - Groups
+     - 37 (26 on the grid, 2 added for the control units, 9 added for reach)
+   * - Cells
+     - 1,184, which is 3.0% of the 39,259 placed cells of release 1.1 (fill and macros aside)
+   * - Tie nets
+     - 259
+   * - Groups in the register file, the AHB slave and the TMCC decoder
+     - 2, 2 and 6
+   * - Nets routed again (estimate)
+     - 1,006: 259 tie nets and 747 released nets with Metal1, Via1 or Metal2 shapes over the planned cells
+   * - 1.1 cells moved, resized or removed
+     - 0
+
+The sign-off goals are no cell moved, resized or removed, at most 2,012 nets routed again, and the planned cells added.
+Sign-off's count of added cells leaves out a cell with no net, which the 37 spare ``tiehi`` cells with their outputs open are, so its goal is 1,147; the layout stage itself stops unless it added all 1,184.
+
 Floorplan
 =========
 
