@@ -219,3 +219,21 @@ The commit is the one whose RTL and scripts the run used.
      - as the ECO rows above (same DEF)
      - 0
      - core 2.23, cells 1.132
+   * - spare layout, first sign-off (commit f955f20 with the configuration uncommitted)
+     - :doc:`spares`
+     - sign-off, FAIL (frozen: spare flops and clock gates counted as added; goals: cells_added 1,147 against 1,184)
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - n/a, incremental route of the tie nets
+     - 0
+     - core 2.23, cells 1.150
+   * - ``signoff_spares``, spares recorded (commit e866679)
+     - :doc:`spares`
+     - sign-off, PASS, figures written to runs/signoff.csv
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - n/a, incremental route of the tie nets
+     - 0
+     - core 2.23, cells 1.150

@@ -37,3 +37,22 @@ loop_canceller_clip_count,synth_cells,30123
 loop_canceller_clip_count,tap_update_margin_cycles,1951
 loop_canceller_clip_count,timed_endpoints,31622
 loop_canceller_clip_count,wire_length_um,3.06099e+06
+loop_canceller_spares,bench_bus_latency_cycles,2
+loop_canceller_spares,bench_cycles_per_sample,16
+loop_canceller_spares,bench_sample_latency_cycles,3
+loop_canceller_spares,bench_tap_update_cycles,59953
+loop_canceller_spares,bench_taps,32
+loop_canceller_spares,cell_area_um2,678230
+loop_canceller_spares,core_area_um2,2.22531e+06
+loop_canceller_spares,die_area_um2,2.29695e+06
+loop_canceller_spares,excepted_endpoints,13780
+loop_canceller_spares,exceptions,10
+loop_canceller_spares,hold_slack_ns,0.079103
+loop_canceller_spares,max_delays_ns,7.5
+loop_canceller_spares,period_ns,7.5
+loop_canceller_spares,power_mw,44.0227
+loop_canceller_spares,setup_slack_ns,0.145123
+loop_canceller_spares,synth_cells,30123
+loop_canceller_spares,tap_update_margin_cycles,1951
+loop_canceller_spares,timed_endpoints,31622
+loop_canceller_spares,wire_length_um,3.07362e+06
