@@ -275,3 +275,4 @@ include ir.mk
 include docs.mk
 include eco.mk
 include spares.mk
+include spare_trial.mk
