@@ -463,4 +463,6 @@ A metal-only change keeps every base layer through contact: ``NWell``, ``Activ``
 It may change ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
 ``TopVia1`` and ``TopMetal1`` carry the supply grid and the block's supply pins, and must stay as they are.
 Such a change is signed off with a ``[frozen]`` table whose start is the release 1.2 final DEF and whose ``keep`` holds ``base_layers`` (the same cells in the same places, fill included) beside ``logic``, ``pins`` and ``clock_tree``, and with equivalence proved against the changed RTL's synthesis.
+The spares and their tie nets are dont_touch in the database, so a change lifts that on the spares it uses and on their tie nets, and on nothing else.
+A trial that rewired one spare ``buf_4`` as a repeater in this way passed sign-off's frozen check with ``base_layers`` kept, with three nets rerouted (``runs/spares.rst``).
 A spare flop that a change uses must be stitched into a chain and hung on the clock and reset trees, with its chain's length updated in the chain report.

@@ -492,10 +492,57 @@ Other figures: hand-off timing within 0.078 ns of sign-off in every mode and cor
 .. image:: spares.png
    :alt: placement of release 1.2 with the 1,184 spare cells in red, in 37 short clusters spread over the standard-cell area between the history banks
 
+Metal-only trial
+================
+
+A trial in ``build/spares/trial`` only, not released (``flow/spare_trial.tcl``, ``make spare-trial spare-trial-signoff``), rewired one spare ``buf_4`` as a repeater by metal and vias alone, to show that the groups serve such a change (design review F3).
+Among the 1,186 timed released nets of 400 um or more that reach no port, tree or scan pin, it took the one with the slowest stage at the slow corner: ``net11783`` from the repair buffer ``max_length11783`` (``buf_2``), which carries ``read_data[4]`` of the twiddle table's capture register 654.7 um to one load in the register file (``eco_u_register_file._0916_/A2``), routed 678.6 um.
+The nearest spare ``buf_4`` to the repeater point, ``spare_12_buf_4_1``, lies with its input 39.3 um from that point.
+The stage moved its input from ``spare_12_tie4_net`` to ``net11783`` and put the load on a new net from its output; it lifted dont_touch on that spare and its tie net only, both of which the database refuses to change otherwise, and set it back.
+No cell was added, removed, moved or resized and the fill stayed; the incremental route left no violation and touched three nets.
+
+.. list-table:: The trial net at the slow corner (the stage's figures)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Stage delay to the load (ns)
+     - 0.683
+     - 0.835
+   * - Slew at the load (ns)
+     - 0.641
+     - 0.171
+   * - Setup slack at the driver (ns)
+     - 4.799
+     - 4.811
+
+``signoff run`` with ``--only frozen,equiv,lvs,drc`` on the trial layout, its ``[frozen]`` table starting from the 1.2 final DEF and keeping ``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 68 s
+   PASS  frozen       8 of 8 items passed, 122 s
+   PASS  lvs          11 of 11 items passed, 796 s
+   PASS  drc          3 of 3 items passed, 1632 s
+           note: density was not checked
+   SIGNOFF PARTIAL loop_canceller_spare_trial (not signed off): 4 passed
+
+Every keep held with no change, the logic check took the used spare as an added buffer, equivalence with the 1.1 synthesis proved all 5,038 registers and 156 outputs, and the frozen figures were no cell added, removed, moved or resized and three nets rerouted, so the router moved no neighbour and no clock trunk.
+``make spare-trial-fails`` shows the stage stopping on a spare list that names the wrong tie cell for a spare.
+
+The trial found nothing in the groups that stops a metal-only change: the spare's pins were reached, the tie net could be cut and kept its other seven loads, and no track was blocked. It showed what such a change needs besides the groups:
+
+- The spare list has no state for a used spare, so ``scripts/spare_list.py`` refuses the changed layout (``spare_12_buf_4_1/A: net net11783 is driven by max_length11783``), and the checks that read the list would need a role for used spares or a list written before the change.
+- At these lengths a spare ``buf_4`` mends slew, not delay: its own 0.40 ns at the slow corner is more than the upper metals' wire delay that it saves.
+- Of the repeater points of those 1,186 nets, 152 have a spare ``buf_4`` within 50 um; the median distance is 106 um and the largest 211 um.
+
 What failed or went unchecked
 =============================
 
 - The first sign-off of the spare layout failed frozen (clock_tree 111, logic 74 added) and goals (cells_added 1,147 against 1,184); the spare flops and clock gates were then listed under ``except`` and the goal was set to the count that sign-off's figure makes.
 - The plan's reach check bounds a cell's reach by its distance to a group's window centre plus the group's spread, and checks the exact reach only among the four nearest groups; the reach report measures it exactly afterwards.
 - The spares' leakage is given at the slow and fast corners from the stage, not at the typical corner of sign-off's power figure.
+- The trial's own count of rerouted nets compares wire length and segment count only, and its check that the base layers are unchanged was never seen to fail; sign-off's frozen check is what judged both.
+- The trial needs the routed spare layout, so ``spare-trial-fails`` is not in CI.
 - The estimate (1,006) was more than twice sign-off's count of nets routed again (461), because it counts every released net with a low-layer shape over a planned cell.
