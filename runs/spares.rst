@@ -517,14 +517,14 @@ No cell was added, removed, moved or resized and the fill stayed; the incrementa
      - 4.799
      - 4.811
 
-``signoff run`` with ``--only frozen,equiv,lvs,drc`` on the trial layout, its ``[frozen]`` table starting from the 1.2 final DEF and keeping ``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``:
+``make spare-trial-signoff`` (``signoff run`` with ``--only frozen,equiv,lvs,drc`` and its own ``--out``) on the trial layout, in the working area with the trial files of commit 4957c70, its ``[frozen]`` table starting from the 1.2 final DEF and keeping ``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 68 s
-   PASS  frozen       8 of 8 items passed, 122 s
-   PASS  lvs          11 of 11 items passed, 796 s
-   PASS  drc          3 of 3 items passed, 1632 s
+   PASS  equiv        6 of 6 items passed, 81 s
+   PASS  frozen       8 of 8 items passed, 150 s
+   PASS  lvs          11 of 11 items passed, 901 s
+   PASS  drc          3 of 3 items passed, 1712 s
            note: density was not checked
    SIGNOFF PARTIAL loop_canceller_spare_trial (not signed off): 4 passed
 
