@@ -298,7 +298,7 @@ The block's supply pins are the TopMetal1 stripes of VDD and VSS in the pin tabl
 TopMetal2 is left to the chip.
 The static drop limit of 3% per rail is shared between the block and the chip grid above it, since their drops add.
 The chip must run TopMetal2 straps east to west across the block's TopMetal1 stripes, at least 10 um wide and at most 150 um apart per net, VDD and VSS alternating, fed from both the west and the east, with a TopVia2 array at every crossing.
-Fed only at those crossings, the release 1.1 layout drops 0.228% on VDD and 0.235% on VSS at the workload's power of the run ``signoff_clip_count`` (``runs/eco_clip_count.rst``; release 1.0: 0.227% and 0.235%), within its share of 0.5% per rail, so the chip grid, its straps over the block included, may drop 2.5% per rail (:doc:`specification`, section Power).
+Fed only at those crossings, the release 1.2 layout drops 0.228% on VDD and 0.235% on VSS at the workload's power of the run ``signoff_spares`` (``runs/spares.rst``; release 1.1 the same, release 1.0: 0.227% and 0.235%), within its share of 0.5% per rail, so the chip grid, its straps over the block included, may drop 2.5% per rail (:doc:`specification`, section Power).
 
 Hand-off views
 ==============
