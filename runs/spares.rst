@@ -6,7 +6,7 @@ Release 1.2 adds 37 groups of spare cells to the signed 1.1 layout (``build/eco/
 The plan step (``flow/spare_plan.tcl``, ``make spares-plan``) places the groups on the 1.1 database, the estimate (``scripts/spare_estimate.py``) reads the 1.1 DEF, and only then does the layout stage (``flow/spares.tcl``, ``make spares-layout``) change anything.
 The stage locks every 1.1 cell, removes the fill, creates each group at its planned sites with its tie nets, checks that every spare input is on a tie net of its own group and no tie cell has more than eight loads, places the fill again, routes the tie nets incrementally with the reset-trunk rule kept, extracts as sign-off does, and writes the spare list from the final DEF (``scripts/spare_list.py``).
 It saves a database after each step (``spares_1_locked`` to ``spares_4_routed``).
-Two runs at six threads gave the same DEF (sha256 38edeb53) and GDS (sha256 fa755a2e).
+Two runs of the stage at six threads in the working area and the release run from a clean clone gave the same DEF (sha256 38edeb53), and the working area's build and the release run the same GDS (sha256 fa755a2e).
 
 Groups and places
 =================
