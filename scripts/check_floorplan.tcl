@@ -319,7 +319,7 @@ for {set index 0} {$index < 9} {incr index} {
 }
 result [expr {![llength $chain_faults]}] "scan chains" "9 chains of $lengths flops[expr {[llength $chain_faults] ? ", faults: [lrange $chain_faults 0 5]" : ""}]"
 
-# listed spare flops with a tied clock may stay off the chains
+# free spare flops with a tied clock may stay off the chains, used ones are held to them
 set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
 set spares {}
 if {$spare_list ne "" && [catch {tied_spares $spare_list} spares]} {

@@ -16,7 +16,9 @@ TIE_FANOUT = 8
 PREFIX = "sg13g2_"
 TIE_NAME = re.compile(r"spare_(\d{2})_tie(\d+)")
 SPARE_NAME = re.compile(r"spare_(\d{2})_(\w+)_(\d+)")
-HEADER = ["instance", "kind", "role", "x_um", "y_um", "orient", "group", "inputs"]
+TIE_KINDS = {"tielo", "tiehi"}
+HEADER = ["instance", "kind", "role", "x_um", "y_um", "orient", "group", "inputs", "state", "nets"]
+RECORD_HEADER = ["spare", "pin", "net"]
 
 
 class InputError(Exception):
@@ -155,6 +157,36 @@ def signal_pins(macro, direction):
     return sorted(pin for pin, data in macro["pins"].items() if data["use"] == "SIGNAL" and data["direction"] == direction)
 
 
+# pins and nets of the spares that a metal-only change uses, as its layout stage records them
+def read_record(path):
+    record = {}
+    problems = []
+    header = None
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if fields != RECORD_HEADER:
+                problems.append(f"{path}:{number}: the header is not {' '.join(RECORD_HEADER)}")
+            continue
+        if len(fields) != 3 or not all(re.fullmatch(r"\S+", field) for field in fields):
+            problems.append(f"{path}:{number}: unparsed line '{line}'")
+            continue
+        name, pin, net = (unescape(field) for field in fields)
+        pins = record.setdefault(name, {})
+        if pin in pins:
+            problems.append(f"{path}:{number}: {name}/{pin} recorded twice")
+            continue
+        pins[pin] = {"net": net, "where": f"{path}:{number}"}
+    if header is None:
+        problems.append(f"{path}: no header line")
+    return record, problems
+
+
 def classify(name):
     match = TIE_NAME.fullmatch(name)
     if match:
@@ -165,7 +197,7 @@ def classify(name):
     return None
 
 
-def build(design, macros):
+def build(design, macros, record=None, source="the record"):
     problems = []
     units = design["units"]
     cells = {}
@@ -186,7 +218,7 @@ def build(design, macros):
             problems.append(f"{name}: not placed")
             continue
         cell.update(master=component["master"], x=component["x"] / units, y=component["y"] / units,
-                    orient=component["orient"], inputs={})
+                    orient=component["orient"], inputs={}, state="free", nets={})
         cells[name] = cell
     if not cells and not problems:
         raise InputError("the DEF has no spare cells")
@@ -210,45 +242,92 @@ def build(design, macros):
             if sorted(found) != list(range(1, len(found) + 1)):
                 problems.append(f"group {group}: {kind} cells numbered {sorted(found)}, not from 1 on")
 
-    # every spare input on a tie net of its own group, every output open
+    # the record against the spares and their pins
+    given = record is not None
+    record = record or {}
+    for name, pins in sorted(record.items()):
+        if name not in cells:
+            where = " ".join(sorted({entry["where"] for entry in pins.values()}))
+            problems.append(f"{where}: {name} is no spare of the DEF")
+            continue
+        macro = macros[cells[name]["master"]]
+        known = signal_pins(macro, "INPUT") + signal_pins(macro, "OUTPUT")
+        for pin, entry in sorted(pins.items()):
+            if pin not in known:
+                problems.append(f"{entry['where']}: {name} has no pin {pin} ({cells[name]['master']} has {' '.join(known)})")
+        cells[name]["state"] = "used"
+    unrecorded = {"spare": f", and {source} does not name the spare", "tie": f", and {source} does not name the tie cell"}
+    if not given:
+        unrecorded = dict.fromkeys(unrecorded, ", and no record was given")
+
+    # a free spare has every input on a tie net of its own group and its output open, a used one is
+    # wired exactly as the record gives it
     for name, cell in sorted(cells.items()):
         macro = macros[cell["master"]]
-        if cell["role"] == "spare":
-            for pin in signal_pins(macro, "INPUT"):
-                net = design["pin_net"].get((name, pin))
-                if (name, pin) in design["supply_pins"]:
-                    problems.append(f"{name}/{pin}: on a supply or special net")
-                    continue
+        inputs, outputs = signal_pins(macro, "INPUT"), signal_pins(macro, "OUTPUT")
+        for pin in inputs + outputs:
+            net = design["pin_net"].get((name, pin))
+            if (name, pin) in design["supply_pins"]:
+                problems.append(f"{name}/{pin}: {'output ' if pin in outputs else ''}on a supply or special net")
+                continue
+            if cell["state"] == "used":
+                entry = record[name].get(pin)
+                if entry is None:
+                    problems.append(f"{name}/{pin}: on {'net ' + net if net else 'no net'} in the DEF,"
+                                    f" and {source}, which uses the spare, gives this pin no net")
+                elif net != entry["net"]:
+                    problems.append(f"{name}/{pin}: on {'net ' + net if net else 'no net'} in the DEF,"
+                                    f" {source} gives {entry['net']}")
+                else:
+                    cell["nets"][pin] = net
+                    tie = own_tie(design, macros, cells, cell, net) if pin in inputs else None
+                    if tie:
+                        cell["inputs"][pin] = tie
+            elif pin in inputs and cell["role"] == "spare":
                 if net is None:
                     problems.append(f"{name}/{pin}: no net")
                     continue
-                drivers = [inst for inst, other in design["nets"][net]["pins"] if driver(design, macros, inst, other)]
-                ties = [inst for inst in drivers if inst in cells and cells[inst]["role"] == "tie"
-                        and cells[inst]["group"] == cell["group"]]
-                if len(drivers) != 1 or len(ties) != 1:
+                tie = own_tie(design, macros, cells, cell, net)
+                if tie is None:
+                    drivers = [inst for inst, other in design["nets"][net]["pins"] if driver(design, macros, inst, other)]
                     problems.append(f"{name}/{pin}: net {net} is driven by {' '.join(drivers) or 'nothing'},"
-                                    f" not by one tie cell of group {cell['group']}")
+                                    f" not by one tie cell of group {cell['group']}{unrecorded['spare']}")
                     continue
-                cell["inputs"][pin] = ties[0]
-        for pin in signal_pins(macro, "OUTPUT"):
+                cell["inputs"][pin] = tie
+            elif pin in outputs and cell["role"] == "spare" and net is not None:
+                others = [f"{inst}/{other}" for inst, other in design["nets"][net]["pins"] if (inst, other) != (name, pin)]
+                if others:
+                    problems.append(f"{name}/{pin}: the output drives {' '.join(others[:4])}"
+                                    f"{' ...' if len(others) > 4 else ''}{unrecorded['spare']}")
+
+        # tie cells, the spare tiehi among them once a change gives it a net
+        if cell["kind"] not in TIE_KINDS:
+            continue
+        for pin in outputs:
             net = design["pin_net"].get((name, pin))
-            if (name, pin) in design["supply_pins"]:
-                problems.append(f"{name}/{pin}: output on a supply or special net")
-            if net is None:
+            if net is None or (name, pin) in design["supply_pins"]:
                 continue
-            others = [f"{inst}/{other}" for inst, other in design["nets"][net]["pins"] if (inst, other) != (name, pin)]
-            if cell["role"] == "spare" and others:
-                problems.append(f"{name}/{pin}: the output drives {' '.join(others[:4])}{' ...' if len(others) > 4 else ''}")
-            if cell["role"] == "tie":
-                sinks = loads(design, macros, net)
-                if len(sinks) > TIE_FANOUT:
-                    problems.append(f"{name}: drives {len(sinks)} inputs on {net}, more than {TIE_FANOUT}")
-                strangers = [f"{inst}/{other}" for inst, other in sinks
-                             if inst not in cells or cells[inst]["role"] != "spare" or cells[inst]["group"] != cell["group"]]
-                if strangers:
-                    problems.append(f"{name}: tie net {net} also reaches {' '.join(strangers[:4])}"
-                                    f"{' ...' if len(strangers) > 4 else ''}, outside the spares of group {cell['group']}")
+            sinks = loads(design, macros, net)
+            if len(sinks) > TIE_FANOUT:
+                problems.append(f"{name}: drives {len(sinks)} inputs on {net}, more than {TIE_FANOUT}")
+            strangers = [f"{inst}/{other}" for inst, other in sinks
+                         if inst not in cells or cells[inst]["role"] != "spare" or cells[inst]["group"] != cell["group"]]
+            if strangers and cell["state"] == "free" and cell["role"] == "tie":
+                problems.append(f"{name}: tie net {net} also reaches {' '.join(strangers[:4])}"
+                                f"{' ...' if len(strangers) > 4 else ''}, outside the spares of group {cell['group']}"
+                                f"{unrecorded['tie']}")
     return cells, problems
+
+
+# the one tie cell of the spare's own group that drives a net, if that is all that drives it
+def own_tie(design, macros, cells, cell, net):
+    drivers = [inst for inst, other in design["nets"][net]["pins"] if driver(design, macros, inst, other)]
+    ties = [inst for inst in drivers if inst in cells and cells[inst]["role"] == "tie" and cells[inst]["group"] == cell["group"]]
+    return ties[0] if len(drivers) == 1 and len(ties) == 1 else None
+
+
+def pin_list(pins):
+    return " ".join(f"{pin}={value}" for pin, value in sorted(pins.items())) or "-"
 
 
 def write_list(path, source, cells):
@@ -257,21 +336,24 @@ def write_list(path, source, cells):
         handle.write(f"# generated by scripts/spare_list.py from {source}\n")
         handle.write("\t".join(HEADER) + "\n")
         for name, cell in rows:
-            inputs = " ".join(f"{pin}={tie}" for pin, tie in sorted(cell["inputs"].items())) or "-"
             handle.write(f"{name}\t{cell['kind']}\t{cell['role']}\t{cell['x']:.3f}\t{cell['y']:.3f}\t"
-                         f"{cell['orient']}\t{cell['group']}\t{inputs}\n")
+                         f"{cell['orient']}\t{cell['group']}\t{pin_list(cell['inputs'])}\t{cell['state']}\t"
+                         f"{pin_list(cell['nets'])}\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--record", help="pins and nets of the spares that a metal-only change uses")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     try:
+        record, problems = read_record(args.record) if args.record else (None, [])
         macros = read_lef(args.lef)
         design = read_def(args.def_path)
-        cells, problems = build(design, macros)
+        cells, found = build(design, macros, record)
+        problems += found
     except (OSError, InputError, ValueError, IndexError) as error:
         print(f"spare list: FAIL {error}")
         return 1
@@ -280,10 +362,14 @@ def main():
             print(f"spare list: FAIL {problem}")
         print(f"spare list: FAIL {len(problems)} {'problem' if len(problems) == 1 else 'problems'}, no list written")
         return 1
-    write_list(args.output, args.def_path, cells)
+    source = f"{args.def_path} with record {args.record}" if args.record else args.def_path
+    write_list(args.output, source, cells)
     groups = sorted({cell["group"] for cell in cells.values()})
     spares = sum(1 for cell in cells.values() if cell["role"] == "spare")
     print(f"spare list: {len(groups)} groups, {spares} spares and {len(cells) - spares} tie cells in {args.output}")
+    if args.record:
+        used = sorted(name for name, cell in cells.items() if cell["state"] == "used")
+        print(f"spare list: {len(used)} used as {args.record} gives them{': ' + ' '.join(used) if used else ''}")
     return 0
 
 
