@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
-Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), and rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout).
+Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), and rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout).
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +135,20 @@ Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the r
      - medium
      - Five buffers (two ``buf_2``, two ``buf_4``, one ``buf_8``) and two ``dlygate4sd3_1`` per group, 32 cells a group. The reach report lists the control units' released nets whose drivers already have eight loads.
      - ``make spare-reach`` (reach per spare kind, nets at eight loads); the metal-only trial in ``runs/spares.rst``
+   * - G1
+     - Writing the patch from the 1.3 synthesis copies the changed cones, as release 1.1 did. The views reach all 32 bits of the read data, both counters and the slave's response, some 83 registers; at eight cells per read-mux bit that is about 400 cells against 518 logic spares in the block and 84 within reach of the register file. A tapped net such as the ``ERRORS`` read select is not a signal of the 1.3 synthesis, so a proof net by net against it cannot hold.
+     - high
+     - The patch is written by hand on the 1.2 final netlist in the spare kinds: view read strobes ORed into the existing read selects and clear nets, and the restart of bit 0 of each of the five fields, 25 gates. They are counted by kind against named groups, with the distance from each gate's pins to its spare, before any layout step, and the patched netlist is proved equivalent to the 1.3 synthesis as a whole.
+     - ``make rc-patch`` (taps, gates by kind, spares, groups and distances, estimate), ``make rc-patch-equivalence`` (the patched 1.2 netlist against the 1.3 synthesis, a full proof), sign-off ``equiv`` and goals on the 1.3 layout (``runs/read_clear.rst``)
+   * - G2
+     - An AHB reset after the slave has launched a view read lets the core perform it: the count restarts and the value is lost with the bus response. Software's next read returns only later events, so the rule that two reads in a row account for every event fails, and the sentence that a read has no effect in the core no longer holds.
+     - medium
+     - The specification and the interface state in their table of resets that such a read restarts the count and loses its value; the accounting rule names it as the one exception.
+     - testbench run ``reset_ahb``: a view read of each view in every cycle of the AHB-reset sweep (offsets 1 to 9 at three clock phases, 54 reads), each checked for restart or no restart by the row of the table that its reset falls in, with events counted before every one of them
+   * - G3
+     - The spare ``tiehi`` cells have no net in the 1.2 layout, so sign-off does not count them there. A patch that takes one for a logic 1 gives it a net, and ``cells_added`` reads 1 against a goal of 0.
+     - low
+     - A patch gate's unused input stays low or is tied to one of its own used inputs; a ``tiehi`` is used only where nothing else serves, and the goal on cells added equals the number so used, with the reason. The patch uses none, so the goal is 0.
+     - ``make rc-patch`` (counts spare ``tiehi`` given a net: 0) and the sign-off goals of ``signoff/loop_canceller_read_clear.toml`` on the 1.3 layout
+
+The same reading found that the integration notes advised keeping ``base_layers`` beside ``logic``, which a metal-only change of function cannot do; the notes are corrected in release 1.3 (section Spare cells).

@@ -225,11 +225,12 @@ The flag clears two ``hclk`` edges after ``core_rst_n`` rises.
 An access that starts after that waits, if need be, until the core is out of reset, and is then performed.
 
 ``hreset_n`` resets the AHB protocol state synchronously, two or three ``hclk`` edges after it falls, and releases it at the first edge at which it is high again, so a transfer in the first cycle after the release is taken.
-The crossing keeps running through an AHB reset: an access whose request was raised is performed once in the core and its handshake completes, while its response is lost with the bus.
+The crossing keeps running through an AHB reset: an access whose request was raised is performed once in the core and its handshake completes, while its response is lost if the reset takes effect before the end of its OKAY cycle.
 A transfer that starts after the release waits until that handshake has completed.
 An access that is under way when ``hreset_n`` falls reaches the core whole or not at all, by the rule in :doc:`specification` (section Resets), so the master may change ``ahb_hwdata`` as soon as ``hreset_n`` falls.
 
 Both resets must be held low for at least four cycles of their own clock.
+A read of ``CLIP_COUNT_RC`` or ``ERRORS_RC`` across either reset is given cycle by cycle in section Read-and-clear views.
 
 Register map
 ============
@@ -294,6 +295,16 @@ Addresses are byte offsets. Bits not listed read as zero and are ignored on writ
      - RW
      - 0, by the core reset only
      - [15:0] cancelled samples that left with the real or the imaginary part at full scale (+2047 or -2048), a sample with both parts there counted once, holding at 65,535. Any write clears it, whatever its data.
+   * - 0x028
+     - ``CLIP_COUNT_RC`` (added in release 1.3)
+     - RO
+     - 0, by the core reset only
+     - [15:0] the count of ``CLIP_COUNT``. A read restarts the count (see below).
+   * - 0x02C
+     - ``ERRORS_RC`` (added in release 1.3)
+     - RO
+     - 0
+     - the four counts of ``ERRORS``, in the same bits. A read restarts each of them (see below).
    * - 0x400 to 0x7FC
      - ``TWIDDLE[i]``
      - RW
@@ -305,8 +316,140 @@ Addresses are byte offsets. Bits not listed read as zero and are ignored on writ
      - 0
      - [11:0] real part, [27:16] imaginary part of tap t
 
-Addresses between 0x028 and 0x3FC, and from 0x800 + 4 TAPS upward, are unmapped.
-In release 1.0, 0x024 was unmapped too: an access to it got ERROR.
+Addresses between 0x030 and 0x3FC, and from 0x800 + 4 TAPS upward, are unmapped.
+In release 1.0, 0x024 was unmapped too, and before release 1.3 so were 0x028 and 0x02C: an access to them got ERROR.
+
+Read-and-clear views
+--------------------
+
+``CLIP_COUNT_RC`` and ``ERRORS_RC`` are views of the counters of ``CLIP_COUNT`` and ``ERRORS``.
+Let P be the ``core_clk`` edge that ends the cycle in which the core performs a view read (section Crossing), which is the edge that captures the read data.
+The read returns the count as it stands just before P, so every event counted up to and including the cycle before the perform cycle is in the value.
+At P the count restarts from the event of the perform cycle: it becomes 1 if an event is counted in that cycle, and 0 otherwise.
+``ERRORS_RC`` restarts each of its four fields from that field's own event of the perform cycle.
+An event is counted in cycle n when, without an access, its count would rise at the end of cycle n.
+For ``CLIP_COUNT`` this is the cycle after the sample leaves.
+A count held at its top value (65,535, or 255 for a field) is returned as it is and restarts in the same way, and the events that it missed while held are lost.
+
+A write to either view gets ERROR, as a write to any read-only register does, and reaches nothing in the core.
+A view read refused for its size or its alignment, or because the core is in reset, is not performed and restarts nothing.
+``CLIP_COUNT`` and ``ERRORS`` keep their own rules: a read of them restarts nothing, and a write clears the count and wins over an event in the same cycle.
+
+Two reads of the same view in a row therefore account for every event short of saturation, provided that no write to the counter and no core reset comes between them.
+The first returns the events counted before its perform cycle, and the second those counted from the first one's perform cycle up to the cycle before its own.
+The one exception is a view read that the core performs while its response is lost to an AHB reset (table A view read and a reset, below): the count restarts, and the events in the lost value reach no read.
+
+Views and resets
+^^^^^^^^^^^^^^^^
+
+The table below gives the outcome of a read of ``CLIP_COUNT_RC`` or ``ERRORS_RC`` for a reset that falls in each ``hclk`` cycle of the read.
+The edges of the read are named as follows, with the crossing idle at the start:
+
+.. list-table:: Edges of a read
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Event
+   * - A
+     - hclk
+     - ends the address phase
+   * - E0 = A + 1
+     - hclk
+     - launch: the slave loads the held registers
+   * - E1 = A + 2, E2 = A + 3
+     - hclk
+     - hold
+   * - E3 = A + 4
+     - hclk
+     - the request rises
+   * - P
+     - core_clk
+     - the core performs the read: it captures the read data, restarts the count and raises the acknowledge
+   * - K1 = A + W - 2
+     - hclk
+     - the first ``hclk`` edge after P
+   * - K2 = A + W - 1
+     - hclk
+     - the synchronized acknowledge rises
+   * - K3 = A + W
+     - hclk
+     - ends the last wait state: ``ahb_hreadyout`` rises with the value on ``ahb_hrdata``
+   * - K4 = A + W + 1
+     - hclk
+     - ends the OKAY cycle, at which the master takes the value
+
+W is the number of wait states, 7 or 8 by the phase of the two clocks, and one more when a synchronizer flop resolves late.
+A testbench takes W, and so K1 to K4, from the same read without a reset.
+When the crossing is not idle at the first cycle of the data phase, E0 to E3 move later by the cycles that the slave waits for it, and W grows by the same number.
+
+A reset that falls in the ``hclk`` cycle that ends at edge X is first sampled at X.
+``hreset_n`` then takes effect at X + 2: from that edge ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero, and the transfer is ended without a response.
+The core reset acts on the core at once and reaches the slave at X + 2, which then ends the transfer with ERROR in the cycles that end at X + 3 and X + 4.
+A fall within the resolving window of the synchronizer flop at edge X gives the row of the cycle that ends at X or of the one that ends at X + 1.
+
+.. list-table:: A view read and a reset
+   :header-rows: 1
+
+   * - Reset falls in the cycle that ends at
+     - Read in the core
+     - Count
+     - Response
+   * - ``hreset_n``, A or earlier
+     - not performed
+     - not restarted, counts on
+     - none (lost)
+   * - ``hreset_n``, E0
+     - not performed
+     - not restarted, counts on
+     - none (lost)
+   * - ``hreset_n``, E1
+     - not performed
+     - not restarted, counts on
+     - none (lost)
+   * - ``hreset_n``, E2
+     - performed once at P
+     - restarted at P
+     - none (lost)
+   * - ``hreset_n``, E3
+     - performed once at P
+     - restarted at P
+     - none (lost)
+   * - ``hreset_n``, any edge after E3 up to K1
+     - performed once at P (before or after the fall)
+     - restarted at P
+     - none (lost)
+   * - ``hreset_n``, K2
+     - performed once at P
+     - restarted at P
+     - OKAY with the value in the cycle that ends at K4, although ``hreset_n`` is already low
+   * - ``hreset_n``, K3
+     - performed once at P
+     - restarted at P
+     - OKAY with the value
+   * - ``hreset_n``, K4
+     - performed once at P
+     - restarted at P
+     - OKAY with the value
+   * - ``core_rst_n``, A - 2 or earlier, and still low at A - 2
+     - not performed
+     - zero from the fall (core reset)
+     - ERROR in the cycles that end at E0 and E1
+   * - ``core_rst_n``, any edge from A - 1 up to K1
+     - not performed, or performed at P when P comes before the fall
+     - zero from the fall (core reset)
+     - ERROR in the cycles that end at X + 3 and X + 4
+   * - ``core_rst_n``, K2 or later
+     - performed once at P
+     - restarted at P, then zero from the fall (core reset)
+     - OKAY with the value in the cycle that ends at K4
+
+The value is the count that P captured.
+In the rows of ``hreset_n`` from E2 to K1 the core performs the read but its value never reaches the bus, so the events that it held are lost.
+This is the one exception to the accounting rule above.
+In the other rows of ``hreset_n`` either the read is not performed and the count goes on, or its value is returned.
+In the rows K2 to K4, ``hreset_n`` is already low when the OKAY cycle ends, so a master that is reset by the same signal can drop the value, with the same loss as in the rows E2 to K1.
+A core reset clears both counters, so in its rows both read zero after the reset and count the events from its release.
 
 Where requests meet
 ===================
@@ -336,6 +479,14 @@ Where requests meet
      - The read returns the value before the update.
    * - A write to ``ERRORS`` and a counted event in one cycle, or a write to ``CLIP_COUNT`` (release 1.1) and a counted sample in one cycle
      - The write wins and the event or sample is not counted; the count reads zero after the write. A sample that leaves with ``cancel_valid`` high in cycle c is counted in cycle c + 1, so a ``CLIP_COUNT`` write performed in cycle c + 1 loses that sample, and one performed in cycle c clears the count before it, and the sample counts as the first.
+   * - A view read (release 1.3) performed in cycle p and an event counted in cycle p
+     - The value returned does not hold the event, and the count restarts at 1 with it. For ``CLIP_COUNT_RC`` this is a sample that left in cycle p - 1.
+   * - A view read performed in cycle p and an event counted in cycle p - 1
+     - The value returned holds the event, and the count restarts at 0 unless a further event is counted in cycle p.
+   * - A view read performed in cycle p and an event counted in cycle p + 1
+     - The event counts after the restart, so the count is 1 at the end of cycle p + 1, or 2 when an event was counted in cycle p too.
+   * - A view read and a write to ``CLIP_COUNT`` or ``ERRORS``, or two view reads
+     - The crossing carries one access at a time, so they are never performed in the same cycle and act in the order of the bus.
    * - A reference and a received sample in one cycle
      - The reference counts in W for the frame that the received sample starts.
    * - A symbol start that finds a frame, and the carriers around it

@@ -427,6 +427,7 @@ A sample counts when it leaves in cycle c with ``cancel_valid`` high and its rea
 The test reads the output register itself, and one flop (``clip_pulse``) carries its result to the register file, so the count rises at the end of cycle c + 1.
 The count is 16 bits, holds at 65,535 and reads in bits [15:0] with zeros above.
 A write performed in cycle c + 1 clears the count and that sample is lost, as for ``ERRORS`` (:doc:`interface`, Where requests meet).
+From release 1.3 a read of the view ``CLIP_COUNT_RC`` also restarts the count (section Release 1.3 read-and-clear views).
 
 Control
 =======
@@ -478,8 +479,8 @@ It does not clear the twiddle table, so software reloads the table only after po
 Its assertion is taken synchronously through a two-flop copy of ``hreset_n``, at the second ``hclk`` edge after the fall or at the third when the first flop resolves late.
 Its release is immediate, so a transfer in the first cycle after the release is taken.
 An AHB reset alone leaves the core running with its configuration and taps.
-It leaves ``CLIP_COUNT`` (release 1.1) too: samples that leave while ``hreset_n`` is low are counted, and the first access after the release reads the count with them.
-An access that has raised its request completes once in the core, and its response is lost with the bus reset.
+It leaves ``CLIP_COUNT`` (release 1.1) too: samples that leave while ``hreset_n`` is low are counted, and the first access after the release reads the count with them, unless a view read restarted the count across the reset (release 1.3, below).
+An access that has raised its request completes once in the core, and its response is lost unless the reset takes effect only after the access's OKAY cycle.
 
 An AHB reset during an access either drops the access or lets it reach the core whole, never in part.
 Which of the two happens depends only on when ``hreset_n`` falls, counted in ``hclk`` edges from the edge E0 at which the slave samples the access (section Control).
@@ -499,8 +500,10 @@ Which of the two happens depends only on when ``hreset_n`` falls, counted in ``h
      - the whole access, once
 
 A whole write lands with the value that ``ahb_hwdata`` had at E0, so the master may change its write data at any time once ``hreset_n`` has fallen.
-A read has no effect in the core either way, and every response is lost with the bus reset.
+A read has no effect in the core either way, except a read of ``CLIP_COUNT_RC`` or ``ERRORS_RC`` (release 1.3), which restarts its count when it reaches the core.
 A testbench whose inputs change between edges therefore sees no access when ``hreset_n`` falls in the cycle that ends at E0 or in the cycle that ends at E1, and the whole access, performed once, when it falls in any later cycle.
+The response is lost for every fall in a cycle that ends at or before the first ``hclk`` edge after the core has performed the access, and a view read whose response is lost takes the events that it held with it.
+:doc:`interface` (section Read-and-clear views) gives the outcome of a view read for either reset falling in each cycle of the read.
 
 Both resets must be held for at least four cycles of their own clock.
 ``test_mode`` bypasses the reset synchronizer, so that ``core_rst_n`` drives the reset of every core flop directly in test.
@@ -717,6 +720,32 @@ The plan step (``make spares-plan``) derived the following from the 1.1 final da
 
 The sign-off goals are no cell moved, resized or removed, at most 2,012 nets routed again, and the planned cells added.
 Sign-off's count of added cells leaves out a cell with no net, which the 37 spare ``tiehi`` cells with their outputs open are, so its goal is 1,147; the layout stage itself stops unless it added all 1,184.
+
+Release 1.3 read-and-clear views
+--------------------------------
+
+Release 1.3 adds two read-only views of the counters, ``CLIP_COUNT_RC`` at 0x028 and ``ERRORS_RC`` at 0x02C.
+Software that reads a counter and then clears it by a write loses every event that is counted between the two accesses.
+Each access crosses into the core clock and back, and the software between them takes longer still, so at one sample per 16 cycles the clip counter can miss samples at every read.
+A view read returns the count and restarts it at the same core edge, which leaves no gap between the read and the clear.
+
+The rules are given in full in :doc:`interface` (sections Read-and-clear views and Where requests meet), and in short here.
+A view read returns the count as it stands at the core edge that captures the read data (before the restart), and at that edge the count restarts from the event of that cycle (1 if an event is counted in that cycle, otherwise 0).
+``ERRORS_RC`` restarts each of its four fields from that field's own event.
+A write to a view gets ERROR, as a write to any read-only register does.
+A view read refused for its size or its alignment, or because the core is in reset, restarts nothing.
+``CLIP_COUNT`` and ``ERRORS`` keep their rules, and addresses 0x030 to 0x3FC stay unmapped.
+
+Two reads of a view in a row, with no write to the counter and no core reset between them, account for every event short of saturation.
+The one exception is a view read that reaches the core across an AHB reset: it restarts the count, and its value is lost with the bus response, so the events that it held reach no read.
+
+The change is made in ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` alone, from the spare cells of release 1.2, and every base-layer mask of 1.2 is kept (the same cells in the same places, fill included).
+No cell is added, removed, moved or resized.
+The 1.2 sources stay as they are, and ``eco/read_clear.patch`` holds every RTL, model, case and testbench change of 1.3, applied on top of the 1.1 patch in a copy under ``build/eco/read_clear``.
+The gate-level change is written by hand on the 1.2 final netlist rather than copied from the synthesis of the copy.
+The views reach all 32 bits of the read data and both counters, so copying the changed cones as release 1.1 did would take some 400 cells, far more than the spares within reach of the register file.
+The change needs a read strobe for each view (the core performs a read of the view's word), ORed into the existing read select and clear net of its counter, and an AND-OR on bit 0 of each of the five counts for the restart from the event of that cycle.
+Its nets do not match the synthesis of the copy one by one, so the patched 1.2 netlist must be proved equivalent to that synthesis as a whole.
 
 Floorplan
 =========
