@@ -276,3 +276,4 @@ include docs.mk
 include eco.mk
 include spares.mk
 include spare_trial.mk
+include read_clear.mk

@@ -2,7 +2,8 @@
 """The patched copy of a functional ECO: made from the checkout and a patch, and checked self-contained.
 
 make:  copies the sources that the design file, the file list, the bench and the cases use into the copy,
-       applies the patch there (patch -p1) and points every path that they name into the copy.
+       applies the patches there in the order given (patch -p1; a later release's patch is made on the copy
+       of the one before) and points every path that they name into the copy.
 check: resolves every path that the copy's file list, design file and bench sources name, the file list as
        the synthesis script does (as written when it exists from the project's root, else beside the list),
        and fails where one lies outside the copy or does not exist.
@@ -64,11 +65,15 @@ def make(args):
             shutil.copytree(item, target)
         else:
             shutil.copy2(item, target)
-    with open(args.patch, 'rb') as handle:
-        patch = handle.read()
-    result = subprocess.run(['patch', '-p1', '--no-backup-if-mismatch', '-s', '-d', copy], input=patch)
-    if result.returncode != 0:
-        sys.exit(f'eco_copy: {args.patch} does not apply to the checkout')
+    digests = []
+    for number, name in enumerate(args.patch):
+        with open(name, 'rb') as handle:
+            patch = handle.read()
+        result = subprocess.run(['patch', '-p1', '--no-backup-if-mismatch', '-s', '-d', copy], input=patch)
+        if result.returncode != 0:
+            on = 'the checkout' if number == 0 else 'the checkout with ' + ', '.join(args.patch[:number])
+            sys.exit(f'eco_copy: {name} does not apply to {on}')
+        digests.append((name, hashlib.sha256(patch).hexdigest()))
 
     # the file list, the design file and the bench name files inside the copy
     list_path = os.path.join(copy, FILE_LIST)
@@ -113,12 +118,13 @@ def make(args):
                 with open(path, 'w') as handle:
                     handle.write(new)
 
-    digest = hashlib.sha256(patch).hexdigest()
     head = subprocess.run(['git', 'rev-parse', 'HEAD'], capture_output=True, text=True).stdout.strip() or 'unknown'
     with open(os.path.join(copy, 'COPY.txt'), 'w') as handle:
-        handle.write(f'patched copy made by scripts/eco_copy.py from commit {head}\n'
-                     f'patch {args.patch} sha256 {digest}\n')
-    print(f'eco_copy: {copy} made from {args.patch} ({digest[:8]})')
+        handle.write(f'patched copy made by scripts/eco_copy.py from commit {head}\n')
+        for name, digest in digests:
+            handle.write(f'patch {name} sha256 {digest}\n')
+    made = ', '.join(f'{name} ({digest[:8]})' for name, digest in digests)
+    print(f'eco_copy: {copy} made from {made}')
 
 
 def resolve_list_entry(line, list_dir):
@@ -195,7 +201,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     sub = parser.add_subparsers(dest='command', required=True)
     one = sub.add_parser('make')
-    one.add_argument('--patch', required=True)
+    one.add_argument('--patch', required=True, action='append', help='once a patch, in order')
     one.add_argument('--copy', required=True)
     two = sub.add_parser('check')
     two.add_argument('--copy', required=True)

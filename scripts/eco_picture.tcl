@@ -1,4 +1,5 @@
-# the ECO layout, and the boxes of the cells that the 1.0 layout lacks, fill aside
+# the ECO layout, and the boxes of the cells that the start layout lacks, fill aside, or of the cells named
+# in PICTURE_CELLS (one a line, the first column of a tab-separated file, # for comments)
 source flow/settings.tcl
 foreach lef $lef_files { read_lef $lef }
 
@@ -19,16 +20,30 @@ proc microns {value} { expr {$value / double($::dbu)} }
 set marks [open $::env(PICTURE_MARKS) w]
 set die [$block getDieArea]
 puts $marks [format "die %.3f %.3f %.3f %.3f" [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set named {}
+if {[info exists ::env(PICTURE_CELLS)]} {
+    set handle [open $::env(PICTURE_CELLS)]
+    foreach line [split [read -nonewline $handle] \n] {
+        set name [lindex [split $line \t] 0]
+        if {$name eq "" || [string match #* $name] || $name in {spare instance}} continue
+        if {[$block findInst $name] eq "NULL"} { error "eco picture: no cell $name in $::env(PICTURE_DEF)" }
+        dict set named $name 1
+    }
+    close $handle
+    if {![dict size $named]} { error "eco picture: no cell named in $::env(PICTURE_CELLS)" }
+}
 set added 0
 foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    if {[dict size $named]} {
+        if {![dict exists $named [$inst getName]]} continue
+    } elseif {[dict exists $released [$inst getName]] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     puts $marks [format "cell %.3f %.3f %.3f %.3f %s" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [$inst getName]]
     incr added
 }
 close $marks
-puts "eco picture: $added added cells"
-if {$added == 0} { error "eco picture: no added cells" }
+puts "eco picture: $added cells marked"
+if {$added == 0} { error "eco picture: no cell to mark" }
 
 # cells and macros without wires, over exactly the die
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
