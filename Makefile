@@ -277,3 +277,4 @@ include eco.mk
 include spares.mk
 include spare_trial.mk
 include read_clear.mk
+include masks.mk
