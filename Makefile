@@ -115,6 +115,7 @@ handoff: $(SIGNED).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_ant
 	grep '^antenna:' $(HANDOFF_WORK)/handoff_antenna.log
 	cp $(SIGNED).gds $(HANDOFF)/loop_canceller.gds
 	$(if $(SPARES),cp $(SPARES) $(HANDOFF)/loop_canceller_spares.tsv)
+	$(if $(MASKS),cp $(MASKS) $(HANDOFF)/loop_canceller_mask_changes.txt)
 	python3 scripts/handoff_manifest.py write --views $(HANDOFF) --config $(SIGNOFF_CONFIG) --source $(HANDOFF_SOURCE) \
 	  --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_ARGS)
 	ls $(HANDOFF)

@@ -196,9 +196,10 @@ reset-trunk-fails:
 	@grep -q "has no routing rule" $(RESET_TRUNK_REPORT)/without_rule.log
 	@echo "reset-trunk-fails: the net without its rule failed, as it must"
 
-# the 1.0 layout rebuilt to GDS and signed, the clip_count ECO applied to it and signed, then the spares added
-# to that and signed, with the hand-off views written from the spare layout; then the project's scripts on all
-# three layouts, of which the first signs each set of views with its own run's verdict
+# the 1.0 layout rebuilt to GDS and signed, the clip_count ECO applied to it and signed, the spares added to
+# that and signed, and the read-and-clear views rewired from the spares in metal and signed, with the hand-off
+# views written from the 1.3 layout; then the project's scripts on all four layouts, of which the first signs
+# each set of views with its own run's verdict
 SIGNOFF_STEPS := handoff-sign handoff-sign-fails handoff-timing handoff-timing-fails handoff-antenna-fails \
 	check-floorplan-final scan-shift four-state route-ratio clock-report clock-report-fails reset-trunk reset-trunk-fails \
 	ir-straps ir-straps-fails pin-table-check pin-table-fails
@@ -210,9 +211,14 @@ ECO_VARS = SIGNED=$(ECO_SIGNED) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/s
 # the spares keep the 1.1 function, chains and bench
 SPARE_VARS = SIGNED=$(SPARE_SIGNED) SIGNOFF_CONFIG=$(SPARE_CONFIG) SIGNOFF_OUT=build/signoff/loop_canceller_spares \
 	SCRIPTS_BUILD=build/scripts/spares IR_BUILD=build/ir/spares SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.log SPARES=$(SPARE_LIST) \
-	BENCH_SRC=$(ECO_COPY)/ BENCH_BUILD=$(ECO_COPY)/bench HANDOFF_RELEASE=1.2 \
+	BENCH_SRC=$(ECO_COPY)/ BENCH_BUILD=$(ECO_COPY)/bench HANDOFF=build/handoff_1.2 HANDOFF_RELEASE=1.2 \
 	'HANDOFF_MANIFEST_ARGS=--eco $(ECO_PATCH) --base 1.1=$(ECO_SIGNED).def --base 1.0=$(FINAL).def'
-# the 1.0 layout keeps its own views beside those of 1.1 and 1.2
+# the read-and-clear views keep the 1.1 chains; their function, bench and spare states are those of the 1.3 copy
+RC_VARS = SIGNED=$(RC_SIGNED) SIGNOFF_CONFIG=$(RC_CONFIG) SIGNOFF_OUT=build/signoff/loop_canceller_read_clear \
+	SCRIPTS_BUILD=build/scripts/read_clear IR_BUILD=build/ir/read_clear SCAN_REPORT=$(ECO_LAYOUT)/scan_chains.log SPARES=$(RC_LIST) \
+	MASKS=$(RC_MASKS)/mask_changes.txt BENCH_SRC=$(RC_COPY)/ BENCH_BUILD=$(RC_COPY)/bench HANDOFF_RELEASE=1.3 \
+	'HANDOFF_MANIFEST_ARGS=--eco $(ECO_PATCH) --eco $(RC_PATCH) --base 1.2=$(SPARE_SIGNED).def --base 1.1=$(ECO_SIGNED).def --base 1.0=$(FINAL).def'
+# the 1.0 layout keeps its own views beside those of 1.1, 1.2 and 1.3
 BASE_VARS = HANDOFF=build/handoff_1.0
 signoff:
 	$(SUBMAKE) synth floorplan place cts route eco gds
@@ -226,10 +232,14 @@ signoff:
 	$(SUBMAKE) spares-layout
 	$(SUBMAKE) handoff $(SPARE_VARS)
 	$(SUBMAKE) signoff-run $(SPARE_VARS)
+	$(SUBMAKE) rc-layout rc-masks
+	$(SUBMAKE) handoff $(RC_VARS)
+	$(SUBMAKE) signoff-run $(RC_VARS)
 	@status=0; \
 	echo "scripts on the 1.0 layout"; $(SUBMAKE) signoff-scripts $(BASE_VARS) || status=1; \
 	echo "scripts on the $(ECO_NAME) layout"; $(SUBMAKE) signoff-scripts $(ECO_VARS) || status=1; \
 	echo "scripts on the spare layout"; $(SUBMAKE) signoff-scripts $(SPARE_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(SPARE_STEPS)' || status=1; \
+	echo "scripts on the $(RC_NAME) layout"; $(SUBMAKE) signoff-scripts $(RC_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(RC_STEPS)' || status=1; \
 	exit $$status
 
 # one whole run of the named configuration, its log and exit status kept for the scripts
@@ -260,10 +270,12 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the checks of every landing
+# the checks of every landing. The function checks and model tests run on the 1.3 copy, which holds the 1.1
+# change too; those of the 1.1 copy gave way to them to keep the run near 20 minutes, and make signoff still
+# runs them on the 1.1 layout's sign-off.
 CI_BUILD := $(SCRIPTS_BUILD)/ci
 ci:
-	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_eco build/signoff/early && mkdir -p $(CI_BUILD)
+	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_rc build/signoff/early && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
 	step() { \
 		name=$$1; shift; start=$$(date +%s); \
@@ -288,13 +300,17 @@ ci:
 	step route-ratio-fails $(SUBMAKE) route-ratio-fails; \
 	step bench-landing-fails $(SUBMAKE) bench-landing-fails; \
 	step eco-copy-fails $(SUBMAKE) eco-copy-fails; \
-	step eco-function sh -c '$(SUBMAKE) eco-copy && signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
-		--out build/signoff/ci_eco -j $(SIGNOFF_JOBS)'; \
-	step eco-model-test $(SUBMAKE) eco-model-test; \
+	step rc-function sh -c '$(SUBMAKE) rc-copy && signoff run $(RC_CONFIG) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_rc -j $(SIGNOFF_JOBS)'; \
+	step rc-model-test $(SUBMAKE) rc-model-test; \
+	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
+	step bench-rc-fails $(SUBMAKE) bench-rc-fails; \
 	step bench-clip-fails $(SUBMAKE) bench-clip-fails; \
 	step eco-cones-fails $(SUBMAKE) eco-cones-fails; \
 	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
 	step spare-list-fails $(SUBMAKE) spare-list-fails; \
+	step spare-state-fails $(SUBMAKE) spare-state-fails; \
+	step spare-state-checks-fails $(SUBMAKE) spare-state-checks-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -316,3 +332,13 @@ spares-handoff:
 	$(SUBMAKE) handoff $(SPARE_VARS)
 spares-scripts:
 	$(SUBMAKE) signoff-scripts $(SPARE_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(SPARE_STEPS)'
+
+# the 1.3 layout's views, run and scripts alone, after make signoff or a run of its configuration
+RC_STEPS := spare-reach rc-paths
+.PHONY: rc-handoff rc-signoff-run rc-scripts
+rc-signoff-run:
+	$(SUBMAKE) signoff-run $(RC_VARS)
+rc-handoff:
+	$(SUBMAKE) handoff $(RC_VARS)
+rc-scripts:
+	$(SUBMAKE) signoff-scripts $(RC_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(RC_STEPS)'

@@ -115,9 +115,10 @@ def write(arguments):
     }
     if arguments.release:
         fields["release"] = arguments.release
-    if arguments.eco:
-        with open(arguments.eco, "rb") as handle:
-            fields["eco"] = f"{arguments.eco} sha256 {hashlib.sha256(handle.read()).hexdigest()}"
+    for number, eco in enumerate(arguments.eco or []):
+        with open(eco, "rb") as handle:
+            key = "eco" if number == 0 else f"eco {number + 1}"
+            fields[key] = f"{eco} sha256 {hashlib.sha256(handle.read()).hexdigest()}"
     for base in arguments.base:
         release, _, path = base.partition("=")
         if not release or not path:
@@ -203,7 +204,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--source", help="the database file that the views were written from (write)")
     parser.add_argument("--release", help="the release that the views belong to (write)")
-    parser.add_argument("--eco", help="the patch of the ECO that the layout carries (write)")
+    parser.add_argument("--eco", action="append", help="a patch that the layout carries, in the order made (write)")
     parser.add_argument("--base", action="append", default=[], metavar="RELEASE=DEF",
                         help="a released layout that this one was made from (write)")
     parser.add_argument("--run-log", help="log of the sign-off run (sign)")
