@@ -148,8 +148,6 @@ rc-picture: $(RC_SIGNED).gds $(RC_GATES)/record.tsv scripts/eco_picture.tcl scri
 	python3 scripts/eco_picture_marks.py $(RC_PICTURE)/marks.txt $(RC_PICTURE)/read_clear.png $(RC_PICTURE)/read_clear_marked.png
 	convert $(RC_PICTURE)/read_clear_marked.png -resize 900x $(RC_PICTURE)/read_clear_small.png
 
-# ---- bench rules below this line ----
-
 # The view tests sit in reset_ahb. It must fail on the 1.2 RTL (the 1.3 bench against the 1.1 copy's file
 # list), where both views are unmapped, and on the 1.3 RTL with a restart that drops the event of the
 # read's own cycle.
@@ -208,3 +206,17 @@ rc-hand-mutants: $(RC_COPY)/COPY.txt $(RC_MUTANTS)
 		fi; \
 	done; \
 	exit $$status
+
+# The patch netlist with the read strobe on the fanout buffer's output, which has the kit's eight loads
+# already, must fail the patch script's fanout check, and write no patched netlist.
+RC_PATCH_BAD := $(RC_ROOT)/patch_fails
+.PHONY: rc-patch-fails
+rc-patch-fails: $(SPARE_SIGNED).v $(RC_NETLIST) tests/cases/read_clear_netlist_fanout.patch
+	@rm -rf $(RC_PATCH_BAD) && mkdir -p $(RC_PATCH_BAD)/eco
+	cp $(RC_PATCH_NETLIST) $(RC_PATCH_BAD)/eco/
+	patch -s -p1 -d $(RC_PATCH_BAD) < tests/cases/read_clear_netlist_fanout.patch
+	@if $(call rc_patch_run,$(RC_PATCH_BAD)/eco/$(notdir $(RC_PATCH_NETLIST)),$(RC_PATCH_BAD)/out) > $(RC_PATCH_BAD)/run.log 2>&1; then \
+		echo "rc-patch-fails: the patch passed with net11795 at nine loads"; exit 1; fi
+	@grep '^read-clear patch: FAIL net net11795 has 9 loads after the patch, above the fanout limit of 8$$' $(RC_PATCH_BAD)/run.log
+	@test ! -f $(RC_PATCH_BAD)/out/patched.v -a ! -f $(RC_PATCH_BAD)/out/connections.tsv
+	@echo "rc-patch-fails: the patch script failed on a net above the fanout limit, as it must"

@@ -35,13 +35,15 @@ tap eco_branch_11_net = address[3]
 tap eco_branch_10_net = address[1]
 tap eco_branch_9_net = address[0]
 tap eco_u_register_file._0009_ = !address[0]
-tap net11795 = !(perform & page0)
+# net11795, the fanout buffer's copy of this signal, has the kit's eight loads already, so the read strobe
+# taps the buffer's input
+tap eco_branch_13_net = !(perform & page0)
 tap net1817 = write
 tap net1818 = write
 gate rc_not_10_11 nand3_1 A=eco_u_register_file._0016_ B=eco_branch_11_net C=eco_branch_10_net out=Y:rc_not_10_11
 gate rc_sel10 nor2_2 A=rc_not_10_11 B=eco_branch_9_net out=Y:rc_sel10
 gate rc_sel11 nor2_2 A=rc_not_10_11 B=eco_u_register_file._0009_ out=Y:rc_sel11
-gate rc_read nor2_2 A=net11795 B=net1817 out=Y:rc_read
+gate rc_read nor2_2 A=eco_branch_13_net B=net1817 out=Y:rc_read
 gate rc_clip_n nand2_2 A=rc_read B=rc_sel10 out=Y:rc_clip_n
 gate rc_errors and2_2 A=rc_read B=rc_sel11 out=X:rc_errors
 

@@ -151,6 +151,15 @@ class Biased(ec.Cones):
         return self.leaf_values[key]
 
 
+def read_fanout_limit(path):
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r'\s*default_max_fanout\s*:\s*([0-9.]+)\s*;', line)
+            if found:
+                return float(found.group(1))
+    raise PatchError(f'{path} gives no default_max_fanout')
+
+
 def rebuild(netlist, cells):
     netlist.driver = {}
     netlist.loads = collections.defaultdict(list)
@@ -506,6 +515,12 @@ def run(args):
     for net in patch_nets:
         if not old.loads.get(net):
             failures.append(f'patch net {net} has no load')
+    # every net that gains a pin stays within the kit's fanout limit, which sign-off's electrical check holds
+    fanout_limit = read_fanout_limit(args.liberty[0])
+    for net in sorted({net for _, _, net in connections} | set(patch_nets)):
+        count = len(old.loads.get(net, []))
+        if count > fanout_limit:
+            failures.append(f'net {net} has {count} loads after the patch, above the fanout limit of {fanout_limit:g}')
 
     # screen against the 1.3 synthesis: every register's next state and every output but the scan outputs
     _, patched_values = cones.evaluate(old)
