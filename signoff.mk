@@ -271,8 +271,9 @@ signoff-scripts:
 	test $$failed -eq 0
 
 # the checks of every landing. The function checks and model tests run on the 1.3 copy, which holds the 1.1
-# change too; those of the 1.1 copy gave way to them to keep the run near 20 minutes, and make signoff still
-# runs them on the 1.1 layout's sign-off.
+# change too. To keep the run near 20 minutes, the 1.1 copy's function checks and model tests, and the bad
+# inputs of its bench (bench-clip-fails) and cone finder (eco-cones-fails), gave way; make signoff still
+# signs the 1.1 layout with its whole run, and the two bad inputs run by their own targets.
 CI_BUILD := $(SCRIPTS_BUILD)/ci
 ci:
 	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_rc build/signoff/early && mkdir -p $(CI_BUILD)
@@ -305,8 +306,6 @@ ci:
 	step rc-model-test $(SUBMAKE) rc-model-test; \
 	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
 	step bench-rc-fails $(SUBMAKE) bench-rc-fails; \
-	step bench-clip-fails $(SUBMAKE) bench-clip-fails; \
-	step eco-cones-fails $(SUBMAKE) eco-cones-fails; \
 	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
 	step spare-list-fails $(SUBMAKE) spare-list-fails; \
 	step spare-state-fails $(SUBMAKE) spare-state-fails; \
