@@ -264,3 +264,21 @@ The commit is the one whose RTL and scripts the run used.
      - n/a, incremental route of the tie nets (same DEF as ``signoff_spares``)
      - 0
      - core 2.23, cells 1.150
+   * - read-and-clear layout, first sign-off (commit ae21370, first patch netlist)
+     - :doc:`read_clear`
+     - sign-off, FAIL (electrical: ``fanout11795/X`` at 9 loads, at most 8)
+     - +0.145
+     - 0
+     - not recorded / +0.075
+     - n/a, incremental route of 68 nets
+     - 0
+     - core 2.23, cells 1.150
+   * - ``signoff_read_clear``, read-and-clear views recorded (commit 192457e)
+     - :doc:`read_clear`
+     - sign-off, PASS, figures written to runs/signoff.csv
+     - +0.145
+     - 0
+     - +0.215 / +0.074
+     - n/a, incremental route of 68 nets
+     - 0
+     - core 2.23, cells 1.150

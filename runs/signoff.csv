@@ -37,6 +37,25 @@ loop_canceller_clip_count,synth_cells,30123
 loop_canceller_clip_count,tap_update_margin_cycles,1951
 loop_canceller_clip_count,timed_endpoints,31622
 loop_canceller_clip_count,wire_length_um,3.06099e+06
+loop_canceller_read_clear,bench_bus_latency_cycles,2
+loop_canceller_read_clear,bench_cycles_per_sample,16
+loop_canceller_read_clear,bench_sample_latency_cycles,3
+loop_canceller_read_clear,bench_tap_update_cycles,59953
+loop_canceller_read_clear,bench_taps,32
+loop_canceller_read_clear,cell_area_um2,678230
+loop_canceller_read_clear,core_area_um2,2.22531e+06
+loop_canceller_read_clear,die_area_um2,2.29695e+06
+loop_canceller_read_clear,excepted_endpoints,13780
+loop_canceller_read_clear,exceptions,10
+loop_canceller_read_clear,hold_slack_ns,0.073934
+loop_canceller_read_clear,max_delays_ns,7.5
+loop_canceller_read_clear,period_ns,7.5
+loop_canceller_read_clear,power_mw,44.037
+loop_canceller_read_clear,setup_slack_ns,0.145093
+loop_canceller_read_clear,synth_cells,30234
+loop_canceller_read_clear,tap_update_margin_cycles,1951
+loop_canceller_read_clear,timed_endpoints,31622
+loop_canceller_read_clear,wire_length_um,3.07785e+06
 loop_canceller_spares,bench_bus_latency_cycles,2
 loop_canceller_spares,bench_cycles_per_sample,16
 loop_canceller_spares,bench_sample_latency_cycles,3
