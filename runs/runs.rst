@@ -282,3 +282,39 @@ The commit is the one whose RTL and scripts the run used.
      - n/a, incremental route of 68 nets
      - 0
      - core 2.23, cells 1.150
+   * - release run from a clean clone (commit 4ad142f), 1.0 configuration
+     - :doc:`release_1.3`
+     - sign-off, release
+     - +0.142
+     - 0
+     - +0.218 / +0.096
+     - 14 tracks on 13 edges (the 1.0 DEF)
+     - 0
+     - core 2.23, cells 1.129
+   * - release run from a clean clone (commit 4ad142f), ECO ``clip_count``
+     - :doc:`release_1.3`
+     - sign-off, release
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - as the ECO rows above (same DEF)
+     - 0
+     - core 2.23, cells 1.132
+   * - release run from a clean clone (commit 4ad142f), spares
+     - :doc:`release_1.3`
+     - sign-off, release
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - n/a, incremental route of the tie nets (same DEF as ``signoff_spares``)
+     - 0
+     - core 2.23, cells 1.150
+   * - release run from a clean clone (commit 4ad142f), read-and-clear views
+     - :doc:`release_1.3`
+     - sign-off, release
+     - +0.145
+     - 0
+     - +0.215 / +0.074
+     - n/a, incremental route of 68 nets (same DEF as ``signoff_read_clear``)
+     - 0
+     - core 2.23, cells 1.150
