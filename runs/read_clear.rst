@@ -22,7 +22,34 @@ The bench keeps its twelve runs, the most that sign-off allows, and adds the vie
 - ``reset_core``: a view read of each view with the core reset falling 0 to 22 core cycles into it, and a second read started during the reset, which must get ERROR; the count after the release holds every event since the release, so neither read restarted it late.
 
 ``make bench-rc-fails`` runs ``reset_ahb`` of the 1.3 bench on the 1.2 RTL (the 1.1 copy's file list), where both views are unmapped, and on the 1.3 RTL with a restart to zero that drops the event of the read's own cycle (``tests/cases/read_clear_restart_loses.patch``): it fails on both, as it must.
-``make rc-hand-mutants`` applies six mutants of the new logic written by hand (``tests/cases/read_clear_mutants``) and runs ``reset_ahb`` on each; the result is under Sign-off.
+``make rc-hand-mutants`` applies six mutants of the new logic written by hand (``tests/cases/read_clear_mutants``) and runs ``reset_ahb`` on each; run once in the working area with the files of commit 3d365b3, it caught all six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Errors in ``reset_ahb``
+     - First error
+   * - ``clip_view_reads_errors`` (``CLIP_COUNT_RC`` reads the ``ERRORS`` value)
+     - 60
+     - a ``CLIP_COUNT_RC`` read after an AHB reset returned 17170000 for 2
+   * - ``errors_rc_unmapped`` (word 11 left unmapped in the slave)
+     - 86
+     - an ``ERRORS_RC`` read got ERROR
+   * - ``errors_rc_writable`` (word 11 left writable in the slave)
+     - 2
+     - a write of 0 to ``ERRORS_RC`` ended with OKAY
+   * - ``restart_without_perform`` (the restart decoded from the held address alone)
+     - 127
+     - a ``CLIP_COUNT_RC`` read after a dropped read returned 0 for 2
+   * - ``rx_field_restarts_zero`` (``RX_OVERRUN`` restarts at zero)
+     - 2
+     - ``ERRORS`` after an ``ERRORS_RC`` read with ``RX_OVERRUN`` counted in R read 01000001, without the event of R
+   * - ``views_swapped`` (each view restarts the other counter)
+     - 119
+     - a ``CLIP_COUNT_RC`` read after an AHB reset returned 66 for 2
+
+The bench prints the first 60 errors of a run and counts them all.
 
 Sign-off's design, bench, coverage and mutant checks on the copy (``signoff run signoff/loop_canceller_read_clear.toml --only design,bench,coverage,mutants --out build/signoff/rc_bench -j 4``):
 
