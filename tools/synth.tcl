@@ -1,4 +1,4 @@
-lassign $argv out_dir taps file_list sdc threads
+lassign $argv out_dir taps file_list sdc threads top
 file mkdir $out_dir
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -51,7 +51,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-set read_args [list -top loop_canceller -parameter TAPS=$taps]
+set read_args [list -top $top -parameter TAPS=$taps]
 foreach dir $includes { lappend read_args -include $dir }
 read_rtl {*}$read_args {*}$sources
 # inside kept units the constraints name cells through a slash, in the flat netlist through a dot
@@ -59,7 +59,7 @@ set unit_separator /
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort high -stages $out_dir/stages
-write_netlist -flat -paths $out_dir/loop_canceller.v
+write_netlist -flat -paths $out_dir/$top.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 write_register_record $out_dir/registers.tsv
 

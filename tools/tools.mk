@@ -1,8 +1,8 @@
 SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 6
 
-# synthesis: $(call synth_run,OUT_DIR,TAPS,FILE_LIST,SDC)
-synth_run = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS)
+# synthesis: $(call synth_run,OUT_DIR,TAPS,FILE_LIST,SDC[,TOP]), release 1.0's top unless named
+synth_run = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS) $(or $(5),loop_canceller)
 
 
 # layout stage: $(call layout_run,SCRIPT)
