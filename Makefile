@@ -1,16 +1,22 @@
 include tools/tools.mk
 
+# the block: release 1.0's top, size, sources and outline unless a derivative's make include names its own
+TOP ?= loop_canceller
 TAPS ?= 32
+RTL_LIST ?= rtl/files.f
+SDC_DIR ?= constraints
+FLOW_OUTLINE ?= flow/outline.tcl
+BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME
+export FLOW_HOME FLOW_OUTLINE
 
-BUILD := build/flow
 SIGNOFF_CONFIG ?= signoff/loop_canceller.toml
-RTL_FILES := $(shell cat rtl/files.f)
-SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+RTL_FILES := $(shell cat $(RTL_LIST))
+SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
+FLOW_SDC := $(SDC_DIR)/func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_OUTLINE) $(SDC_FILES)
 
-NETLIST := $(BUILD)/synth/loop_canceller.v
+NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/1_floorplan
 GRID := $(BUILD)/2_grid
 SCAN := $(BUILD)/3_scan
@@ -42,13 +48,13 @@ $(BUILD)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
-$(BUILD)/synth.hash: rtl/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
-$(BUILD)/synth.hash: STAGE_SETTINGS = TAPS=$(TAPS)
+$(BUILD)/synth.hash: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
+$(BUILD)/synth.hash: STAGE_SETTINGS = TAPS=$(TAPS)$(if $(filter-out loop_canceller,$(TOP)), TOP=$(TOP))
 $(NETLIST): $(BUILD)/synth.hash
-	$(call synth_run,$(BUILD)/synth,$(TAPS),rtl/files.f,constraints/func.sdc) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
+	$(call synth_run,$(BUILD)/synth,$(TAPS),$(RTL_LIST),$(FLOW_SDC),$(TOP)) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
 
 # layout stage: $(call stage,SCRIPT,INPUT_DB,OUTPUT)
-stage = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=constraints/func.sdc $(if $(2),FLOW_INPUT_DB=$(2)) \
+stage = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(TOP) $(if $(2),FLOW_INPUT_DB=$(2)) \
 	FLOW_OUTPUT=$(3) $(call layout_run,$(1)) > $(3).log 2>&1 || (tail -30 $(3).log; false)
 
 $(BUILD)/floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
@@ -84,7 +90,7 @@ $(FINAL).odb: $(BUILD)/eco.hash
 $(FINAL).def: $(FINAL).odb ;
 
 # GDS merged from the final DEF and the kit's cell and SRAM layouts
-settings_value = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | tclsh)
+settings_value = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | FLOW_OUTLINE=$(FLOW_OUTLINE) tclsh)
 $(FINAL).gds: $(FINAL).odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd design=$(FINAL).def -rd output=$@ -rd layer_map=$(call settings_value,layer_map) \
 	  -rd lefs="$(call settings_value,lef_files)" -rd cells="$(call settings_value,gds_files)" \
@@ -100,24 +106,24 @@ SPARES ?=
 HANDOFF_SOURCE = $(SIGNED).def
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_MANIFEST_ARGS ?=
-handoff_run = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_SOURCE) FLOW_BUILD=$(BUILD) $(1) $(call layout_run,$(2)) \
+handoff_run = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_SOURCE) FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) $(1) $(call layout_run,$(2)) \
 	> $(HANDOFF_WORK)/$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(3).log; exit 1; }
 handoff: $(SIGNED).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_antenna.tcl scripts/handoff_manifest.py
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_run,HANDOFF_STEP=layout HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef,flow/handoff.tcl,handoff_layout)
 	for mode in func shift; do \
-	  $(call handoff_run,HANDOFF_MODE=$$mode FLOW_OUTPUT=$(HANDOFF)/loop_canceller_$$mode.sdc,flow/handoff_sdc.tcl,handoff_sdc_$$mode); \
+	  $(call handoff_run,HANDOFF_MODE=$$mode FLOW_OUTPUT=$(HANDOFF)/$(TOP)_$$mode.sdc,flow/handoff_sdc.tcl,handoff_sdc_$$mode); \
 	done
 	for corner in slow fast; do \
 	  $(call handoff_run,HANDOFF_STEP=model HANDOFF_CORNER=$$corner,flow/handoff.tcl,handoff_$$corner); \
 	done
-	$(call handoff_run,HANDOFF_LEF=$(HANDOFF_WORK)/abstract.lef ANTENNA_OUTPUT=$(HANDOFF)/loop_canceller.lef,scripts/handoff_antenna.tcl,handoff_antenna)
+	$(call handoff_run,HANDOFF_LEF=$(HANDOFF_WORK)/abstract.lef ANTENNA_OUTPUT=$(HANDOFF)/$(TOP).lef,scripts/handoff_antenna.tcl,handoff_antenna)
 	grep '^antenna:' $(HANDOFF_WORK)/handoff_antenna.log
-	cp $(SIGNED).gds $(HANDOFF)/loop_canceller.gds
-	$(if $(SPARES),cp $(SPARES) $(HANDOFF)/loop_canceller_spares.tsv)
-	$(if $(MASKS),cp $(MASKS) $(HANDOFF)/loop_canceller_mask_changes.txt)
+	cp $(SIGNED).gds $(HANDOFF)/$(TOP).gds
+	$(if $(SPARES),cp $(SPARES) $(HANDOFF)/$(TOP)_spares.tsv)
+	$(if $(MASKS),cp $(MASKS) $(HANDOFF)/$(TOP)_mask_changes.txt)
 	python3 scripts/handoff_manifest.py write --views $(HANDOFF) --config $(SIGNOFF_CONFIG) --source $(HANDOFF_SOURCE) \
-	  --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_ARGS)
+	  --release $(HANDOFF_RELEASE) --top $(TOP) $(HANDOFF_MANIFEST_ARGS)
 	ls $(HANDOFF)
 
 # the hand-off views against the sign-off run that judged their database: each mode's worst slack at both corners
@@ -125,7 +131,7 @@ handoff: $(SIGNED).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_ant
 # same paths in the netlist, one session a corner and view
 SIGNOFF_OUT ?= build/signoff/loop_canceller
 HANDOFF_TIMING ?= $(SCRIPTS_BUILD)/handoff_timing
-timing_session = HANDOFF_DIR=$(HANDOFF) TIMING_CORNER=$(1) TIMING_VIEW=$(2) TIMING_OUTPUT=$(3).tsv $(4) \
+timing_session = HANDOFF_DIR=$(HANDOFF) FLOW_TOP=$(TOP) TIMING_CORNER=$(1) TIMING_VIEW=$(2) TIMING_OUTPUT=$(3).tsv $(4) \
 	$(call layout_run,scripts/handoff_timing.tcl) > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
 handoff_timing_compare = python3 scripts/handoff_timing.py --report $(1) --measured $(2) --manifest $(HANDOFF)/manifest.txt $(3)
 handoff-timing:
@@ -146,12 +152,12 @@ HANDOFF_TIMING_BAD = $(SCRIPTS_BUILD)/handoff_timing_fails
 handoff-timing-fails:
 	@test -f $(HANDOFF)/manifest.txt || { echo "handoff-timing-fails: no views in $(HANDOFF)"; exit 1; }
 	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD)/spef $(HANDOFF_TIMING_BAD)/liberty
-	python3 tests/cases/spef_capacitance_up.py $(HANDOFF)/loop_canceller_slow.spef $(HANDOFF_TIMING_BAD)/capacitance_up.spef 1.5
+	python3 tests/cases/spef_capacitance_up.py $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF_TIMING_BAD)/capacitance_up.spef 1.5
 	@$(call timing_session,slow,flat,$(HANDOFF_TIMING_BAD)/spef/wns_func_slow,TIMING_MODE=func TIMING_SPEF=$(HANDOFF_TIMING_BAD)/capacitance_up.spef)
 	@if $(call handoff_timing_compare,$(SIGNOFF_OUT)/report.json,$(HANDOFF_TIMING_BAD)/spef,--only wns --modes func --corners slow) \
 		> $(HANDOFF_TIMING_BAD)/spef.log; then echo "handoff-timing-fails: the larger capacitance passed"; exit 1; fi
 	@grep '^FAIL func slow setup' $(HANDOFF_TIMING_BAD)/spef.log
-	python3 tests/cases/liberty_without_arc.py $(HANDOFF)/loop_canceller_slow.lib $(HANDOFF_TIMING_BAD)/without_arc.lib rx_valid setup_rising
+	python3 tests/cases/liberty_without_arc.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF_TIMING_BAD)/without_arc.lib rx_valid setup_rising
 	@$(call timing_session,slow,flat,$(HANDOFF_TIMING_BAD)/liberty/ports_slow_flat)
 	@$(call timing_session,slow,model,$(HANDOFF_TIMING_BAD)/liberty/ports_slow_model,TIMING_LIBERTY=$(HANDOFF_TIMING_BAD)/without_arc.lib)
 	@if $(call handoff_timing_compare,-,$(HANDOFF_TIMING_BAD)/liberty,--only ports --corners slow) \
@@ -167,15 +173,15 @@ handoff-antenna-fails:
 	python3 tests/cases/cell_lef_without_gate_area.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(HANDOFF_ANTENNA_BAD)/cells.lef sg13g2_buf_1 A
 	@if HANDOFF_DEF=$(HANDOFF_SOURCE) HANDOFF_LEF=$(HANDOFF_WORK)/abstract.lef ANTENNA_CELL_LEF=$(HANDOFF_ANTENNA_BAD)/cells.lef \
-		ANTENNA_OUTPUT=$(HANDOFF_ANTENNA_BAD)/loop_canceller.lef $(call layout_run,scripts/handoff_antenna.tcl) > $(HANDOFF_ANTENNA_BAD)/run.log 2>&1; then \
+		ANTENNA_OUTPUT=$(HANDOFF_ANTENNA_BAD)/$(TOP).lef $(call layout_run,scripts/handoff_antenna.tcl) > $(HANDOFF_ANTENNA_BAD)/run.log 2>&1; then \
 		echo "handoff-antenna-fails: the check passed pins without gate area"; exit 1; fi
 	@grep -q '^FAIL antenna ahb_haddr\[0\]: no gate area' $(HANDOFF_ANTENNA_BAD)/run.log
-	@test ! -f $(HANDOFF_ANTENNA_BAD)/loop_canceller.lef
+	@test ! -f $(HANDOFF_ANTENNA_BAD)/$(TOP).lef
 	@echo "handoff-antenna-fails: $$(grep -c '^FAIL antenna' $(HANDOFF_ANTENNA_BAD)/run.log) pins without their area"
 	@echo "handoff-antenna-fails: the check failed the pins behind sg13g2_buf_1, as it must"
 
 # the manifest signed with the verdict of the last whole sign-off run, refused where that run read another database
-handoff_sign = python3 scripts/handoff_manifest.py sign --views $(1) --config $(SIGNOFF_CONFIG) \
+handoff_sign = python3 scripts/handoff_manifest.py sign --views $(1) --config $(SIGNOFF_CONFIG) --top $(TOP) \
 	--run-log $(2)/run.log --run-status $(2)/run.status --report $(3)
 handoff-sign:
 	@$(call handoff_sign,$(HANDOFF),$(SIGNOFF_LOGS),$(SIGNOFF_OUT)/report.json)
@@ -241,7 +247,9 @@ check-floorplan-fails: $(PLACED).odb
 
 # equivalence of the synthesized and the placed netlist with the RTL
 equivalence: equivalence-synth equivalence-placed
-EQUIVALENCE := $(realpath build)/flow/equivalence
+# the job files name release 1.0's top, and take the block's own
+equivalence_job = sed 's/\<loop_canceller\>/$(TOP)/g' $(1) > $(2)
+EQUIVALENCE := $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -249,15 +257,15 @@ equivalence-synth: $(NETLIST)
 	rm -rf $(EQUIVALENCE)/synth && mkdir -p $(EQUIVALENCE)/synth/in
 	cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(NETLIST) $(SLOW_LIBS) $(EQUIVALENCE)/synth/in/
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/synth/in/stages
-	cp tools/equivalence_synth.yaml $(EQUIVALENCE)/synth/job.yaml
+	$(call equivalence_job,tools/equivalence_synth.yaml,$(EQUIVALENCE)/synth/job.yaml)
 	$(call equivalence_run,$(EQUIVALENCE)/synth,job.yaml) > $(CURDIR)/$(BUILD)/equivalence_synth.log 2>&1 || (tail -30 $(CURDIR)/$(BUILD)/equivalence_synth.log; false)
 equivalence-placed: $(PLACED).odb
 	rm -rf $(EQUIVALENCE)/placed && mkdir -p $(EQUIVALENCE)/placed/in
 	cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(SLOW_LIBS) $(EQUIVALENCE)/placed/in/
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/placed/in/stages
-	FLOW_INPUT_DB=$(PLACED).odb FLOW_OUTPUT=$(EQUIVALENCE)/placed/in/loop_canceller.v \
+	FLOW_INPUT_DB=$(PLACED).odb FLOW_OUTPUT=$(EQUIVALENCE)/placed/in/$(TOP).v \
 	  $(call layout_run,scripts/write_netlist.tcl) > $(BUILD)/placed_netlist.log 2>&1
-	cp tools/equivalence_placed.yaml $(EQUIVALENCE)/placed/job.yaml
+	$(call equivalence_job,tools/equivalence_placed.yaml,$(EQUIVALENCE)/placed/job.yaml)
 	$(call equivalence_run,$(EQUIVALENCE)/placed,job.yaml) > $(CURDIR)/$(BUILD)/equivalence_placed.log 2>&1 || (tail -30 $(CURDIR)/$(BUILD)/equivalence_placed.log; false)
 
 # picture of the placed layout

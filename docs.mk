@@ -1,5 +1,5 @@
 # pin table of the integration notes, from the hand-off LEF
-PIN_LEF ?= $(HANDOFF)/loop_canceller.lef
+PIN_LEF ?= $(HANDOFF)/$(TOP).lef
 PIN_TABLE := doc/pins.rst
 PIN_TABLE_BAD := $(SCRIPTS_BUILD)/pin_table_fails
 pin_table = python3 scripts/pin_table.py --lef $(1) --interface doc/interface.rst

@@ -10,7 +10,7 @@ ECO_NETLIST := $(ECO_COPY)/synth/loop_canceller.v
 ECO_LAYOUT := $(ECO_COPY)/layout
 ECO_SIGNED := $(ECO_LAYOUT)/6_final
 ECO_SOURCES := $(shell find rtl tb model tests/cases constraints -type f -not -path '*/__pycache__/*' | LC_ALL=C sort) \
-	design.json doc/specification.rst flow/settings.tcl $(ECO_PATCH) scripts/eco_copy.py
+	design.json doc/specification.rst flow/settings.tcl flow/outline.tcl $(ECO_PATCH) scripts/eco_copy.py
 
 .PHONY: eco-copy eco-copy-fails eco-synth
 

@@ -14,7 +14,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2
 
 # the routed layout as sign-off reads it
 FINAL_LAYOUT = $(SIGNED)
-FINAL_NETLIST ?= $(HANDOFF)/loop_canceller.v
+FINAL_NETLIST ?= $(HANDOFF)/$(TOP).v
 
 .PHONY: scan-shift scan-shift-fails spares-checks-fails four-state four-state-fails route-ratio route-ratio-fails clock-report clock-report-fails \
 	reset-trunk reset-trunk-fails signoff signoff-scripts ci
@@ -25,7 +25,8 @@ SCAN_REPORT ?= $(SCAN).log
 scan_shift = $(if $(four_state_run),,$(error tools/tools.mk has no four_state_run)) \
 	mkdir -p $(SCRIPTS_BUILD)/scan_shift; \
 	lengths=$$(python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(1) $(if $(SPARES),--spares $(SPARES))) || exit 1; \
-	printf '%s\n' scripts/scan_shift_tb.sv $(1) $(KIT_MODELS) > $(2).f; \
+	sed 's/^  loop_canceller dut /  $(TOP) dut /' scripts/scan_shift_tb.sv > $(2).tb.sv; \
+	printf '%s\n' $(2).tb.sv $(1) $(KIT_MODELS) > $(2).f; \
 	$(call four_state_run,scan_shift_tb,$(2).f,$$lengths) > $(2) 2>&1; \
 	status=$$?; grep '^chain\|^SCAN' $(2); \
 	test $$status -eq 0 && test "$$(grep '^SCAN' $(2) | tail -n 1 | cut -c1-9)" = "SCAN PASS"

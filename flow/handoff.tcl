@@ -28,16 +28,16 @@ if {$step eq "layout"} {
         if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
             error "handoff: $nominal has no '*C_UNIT 1 PF' line"
         }
-        set handle [open $views/loop_canceller_$corner.spef w]
+        set handle [open $views/${design_top}_$corner.spef w]
         puts -nonewline $handle $scaled
         close $handle
     }
 
     write_abstract_lef $::env(HANDOFF_ABSTRACT)
-    write_verilog -remove_cells $fill_cells $views/loop_canceller.v
+    write_verilog -remove_cells $fill_cells $views/${design_top}.v
     exit
 }
 
-read_spef $views/loop_canceller_$corner.spef
+read_spef $views/${design_top}_$corner.spef
 read_sdc $build/handoff_func_undriven.sdc
-write_timing_model -library_name loop_canceller_$corner $views/loop_canceller_$corner.lib
+write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib

@@ -10,8 +10,8 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 foreach lef $lef_files { read_lef $lef }
 read_def $::env(HANDOFF_DEF)
-read_spef -corner slow $views/loop_canceller_slow.spef
-read_spef -corner fast $views/loop_canceller_fast.spef
+read_spef -corner slow $views/${design_top}_slow.spef
+read_spef -corner fast $views/${design_top}_fast.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

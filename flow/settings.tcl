@@ -13,32 +13,10 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 set site CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_decap_* sg13g2_fill_*}
 
+# top module, from the make variable TOP
+set design_top [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "loop_canceller"}]
+
 # floorplan
-# the core is sized from the synthesized cells, counted at their scan size, plus the macros
-set utilization 0.46
-set aspect 1.6
-# outline fixed at RTL freeze: the area measured then, at 46% and 1.6:1, gave this core
-set fixed_core {1886.88 1179.36}
-# die margins on the site and row grid
-set core_margin_x 12.0
-set core_margin_y 11.34
-set macro_halo 15.0
-set bank_gap 30.0
-# twiddle table centre as a share of the bank span and of the core height
-set table_x_share 0.5
-set table_y_share 0.62
-# delay line top as a share of the core height, flush with the east edge
-set delay_top_share 0.66
-# carrier bus band centre and height; each stage box is as wide as its scan flops need at this density
-set bus_band_share 0.34
-set bus_band_height 150.0
-set bus_stage_density 0.5
-# echo filter box: from this share of the core width to the east edge, above the bus band
-set echo_filter_x_share 0.40
-# carrier intake box (TMCC decoder and pilot extractor) at the west edge above the band, sized for this density
-set intake_density 0.45
-# depth of the box in front of each SRAM's pins, beyond its halo, that holds the read capture registers
-set capture_depth 15.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -113,3 +91,7 @@ set drawing_datatype 0
 # a margin on slew, load and setup
 set eco_electrical_margin 10
 set eco_setup_margin 0.15
+
+# the outline and placement boxes of the block being built, from the file that the make variable
+# FLOW_OUTLINE names: release 1.0's unless a derivative names its own, which may set any value above
+source [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : [file join [file dirname [info script]] outline.tcl]}]

@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 } else {
     foreach lef $lef_files { read_lef $lef }
     read_verilog $::env(FLOW_NETLIST)
-    link_design loop_canceller
+    link_design $design_top
 }
 
 read_sdc $::env(FLOW_SDC)

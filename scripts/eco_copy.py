@@ -18,7 +18,7 @@ import subprocess
 import sys
 
 # what the copy holds: the sources that the design file names and the bench reads
-COPIED = ['rtl', 'tb', 'model', 'tests/cases', 'design.json', 'doc/specification.rst', 'flow/settings.tcl',
+COPIED = ['rtl', 'tb', 'model', 'tests/cases', 'design.json', 'doc/specification.rst', 'flow/settings.tcl', 'flow/outline.tcl',
           'constraints']
 FILE_LIST = 'rtl/files.f'
 # string literals of the bench that name a folder of the project

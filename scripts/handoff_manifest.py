@@ -9,7 +9,8 @@ import sys
 import tomllib
 
 MANIFEST = "manifest.txt"
-TITLE = "loop_canceller hand-off views"
+TITLE = "{} hand-off views"
+TOP = "loop_canceller"
 
 
 def sha256(path):
@@ -60,7 +61,7 @@ def view_files(views):
 
 
 def save(path, fields, database_sums, view_sums):
-    lines = [TITLE, ""]
+    lines = [TITLE.format(TOP), ""]
     lines += [f"{key}: {value}" for key, value in fields.items()]
     lines += ["", "database"]
     lines += [f"{digest}  {key}  {path}" for key, (path, digest) in database_sums.items()]
@@ -75,7 +76,7 @@ def save(path, fields, database_sums, view_sums):
 def parse(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    if not lines or lines[0] != TITLE:
+    if not lines or lines[0] != TITLE.format(TOP):
         raise SystemExit(f"handoff-manifest: {path} is no manifest")
     fields, database_sums, view_sums = {}, {}, {}
     section = "fields"
@@ -210,7 +211,10 @@ def main():
     parser.add_argument("--run-log", help="log of the sign-off run (sign)")
     parser.add_argument("--run-status", help="file with the run's exit status (sign)")
     parser.add_argument("--report", help="report.json of the sign-off run (sign)")
+    parser.add_argument("--top", default="loop_canceller", help="the block's top module")
     arguments = parser.parse_args()
+    global TOP
+    TOP = arguments.top
     if arguments.action == "write":
         if not arguments.source:
             parser.error("write needs --source")

@@ -3,9 +3,9 @@ set views $::env(HANDOFF_DIR)
 set corner $::env(TIMING_CORNER)
 set view $::env(TIMING_VIEW)
 set output [open $::env(TIMING_OUTPUT) w]
-set spef $views/loop_canceller_$corner.spef
+set spef $views/${design_top}_$corner.spef
 if {[info exists ::env(TIMING_SPEF)]} { set spef $::env(TIMING_SPEF) }
-set liberty $views/loop_canceller_$corner.lib
+set liberty $views/${design_top}_$corner.lib
 if {[info exists ::env(TIMING_LIBERTY)]} { set liberty $::env(TIMING_LIBERTY) }
 
 # one corner in the session, as sign-off times it
@@ -14,32 +14,32 @@ foreach lib [set ${corner}_libs] { read_liberty $lib }
 # the hand-off netlist with its parasitics, or the block's timing model in a frame with the same ports
 if {$view eq "flat"} {
     foreach lef $lef_files { read_lef $lef }
-    read_verilog $views/loop_canceller.v
-    link_design loop_canceller
+    read_verilog $views/${design_top}.v
+    link_design $design_top
     read_spef $spef
 } else {
     read_lef [lindex $lef_files 0]
-    read_lef $views/loop_canceller.lef
+    read_lef $views/${design_top}.lef
     read_liberty $liberty
-    set handle [open $views/loop_canceller.v]
+    set handle [open $views/${design_top}.v]
     set declarations [regexp -all -inline -line {^\s*(?:input|output)\s[^;]*;} [read $handle]]
     close $handle
     set names [lmap line $declarations { string trimright [lindex $line end] ";" }]
     set frame $::env(TIMING_OUTPUT).frame.v
     set handle [open $frame w]
-    puts $handle "module loop_canceller_frame ([join $names {, }]);"
+    puts $handle "module ${design_top}_frame ([join $names {, }]);"
     puts $handle [join $declarations \n]
-    puts $handle "loop_canceller u_block ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);"
+    puts $handle "$design_top u_block ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);"
     puts $handle endmodule
     close $handle
     read_verilog $frame
-    link_design loop_canceller_frame
+    link_design ${design_top}_frame
 }
 
 # the hand-off SDC of a mode as it stands, and its worst slack in each path group
 if {[info exists ::env(TIMING_MODE)]} {
     set mode $::env(TIMING_MODE)
-    read_sdc $views/loop_canceller_$mode.sdc
+    read_sdc $views/${design_top}_$mode.sdc
     set shortest [tcl::mathfunc::min {*}[lmap clock [all_clocks] { get_property $clock period }]]
     foreach {side kinds} {max {setup recovery} min {hold removal}} {
         foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
@@ -59,7 +59,7 @@ if {[info exists ::env(TIMING_MODE)]} {
 # every port delay at zero against its clock at the clock port and no uncertainty, so that each slack gives
 # a check or a delay of the port itself. The model takes the derates as a chip session applies them: its
 # checks were written with the block's derates in them, its clock-to-output arcs without.
-set handle [open $views/loop_canceller_func.sdc]
+set handle [open $views/${design_top}_func.sdc]
 set text [string map [list \\\n " "] [read $handle]]
 close $handle
 set kept {create_clock set_propagated_clock set_case_analysis set_driving_cell set_load set_timing_derate}
