@@ -69,22 +69,38 @@ $(BUILD)/scan.hash: flow/scan.tcl $(FLOW_COMMON) $(GRID).odb
 $(SCAN).odb: $(BUILD)/scan.hash
 	$(call stage,flow/scan.tcl,$(GRID).odb,$(SCAN))
 
+# A layout with spare groups built in (PLACE_SPARES set) takes them at placement: the plan finds their sites
+# in the placed logic, and the spares stage adds them before the clock tree. Later stages read their list.
+PLACE_SPARES ?=
+PLACED_LOGIC := $(if $(PLACE_SPARES),$(BUILD)/4_1_place,$(PLACED))
+SPARES_ENV := $(if $(PLACE_SPARES),FLOW_SPARES=$(PLACED)_spares.tsv)
+
 $(BUILD)/place.hash: flow/place.tcl $(FLOW_COMMON) $(SCAN).odb
-$(PLACED).odb: $(BUILD)/place.hash
-	$(call stage,flow/place.tcl,$(SCAN).odb,$(PLACED))
+$(PLACED_LOGIC).odb: $(BUILD)/place.hash
+	$(call stage,flow/place.tcl,$(SCAN).odb,$(PLACED_LOGIC))
+
+ifneq ($(PLACE_SPARES),)
+$(BUILD)/place_spares.hash: flow/spare_plan.tcl flow/place_spares.tcl $(wildcard flow/*spare_settings.tcl) scripts/spare_list.py \
+	$(FLOW_COMMON) $(PLACED_LOGIC).odb
+$(PLACED).odb: $(BUILD)/place_spares.hash
+	rm -rf $(BUILD)/spare_plan && mkdir -p $(BUILD)/spare_plan
+	SPARE_PLAN=$(BUILD)/spare_plan $(call stage,flow/spare_plan.tcl,$(PLACED_LOGIC).odb,$(BUILD)/spare_plan/plan)
+	SPARE_GROUPS=$(BUILD)/spare_plan/groups.tcl $(call stage,flow/place_spares.tcl,$(PLACED_LOGIC).odb,$(PLACED))
+$(PLACED)_spares.tsv: $(PLACED).odb ;
+endif
 
 $(BUILD)/clock.hash: flow/clock.tcl flow/boxes.tcl flow/report.tcl $(FLOW_COMMON) $(PLACED).odb
 $(CLOCKED).odb: $(BUILD)/clock.hash
-	$(call stage,flow/clock.tcl,$(PLACED).odb,$(CLOCKED))
+	$(SPARES_ENV) $(call stage,flow/clock.tcl,$(PLACED).odb,$(CLOCKED))
 
 $(BUILD)/route.hash: flow/route.tcl flow/reset_trunk.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) $(CLOCKED).odb
 $(ROUTED).odb: $(BUILD)/route.hash
-	$(call stage,flow/route.tcl,$(CLOCKED).odb,$(ROUTED))
+	$(SPARES_ENV) $(call stage,flow/route.tcl,$(CLOCKED).odb,$(ROUTED))
 
 # the last repairs on the routed database; it runs, and writes the final views, also when nothing is left to fix
 $(BUILD)/eco.hash: flow/eco.tcl flow/reset_trunk.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) $(ROUTED).odb
 $(FINAL).odb: $(BUILD)/eco.hash
-	$(call stage,flow/eco.tcl,$(ROUTED).odb,$(FINAL))
+	$(SPARES_ENV) $(call stage,flow/eco.tcl,$(ROUTED).odb,$(FINAL))
 
 # the final stage writes its DEF beside the database
 $(FINAL).def: $(FINAL).odb ;
@@ -223,7 +239,7 @@ early: $(PLACED).odb
 
 # floorplan and scan targets on the placed layout, and once on a layout that must fail
 check-floorplan: $(PLACED).odb
-	CHECK_DEF=$(PLACED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl \
+	CHECK_DEF=$(PLACED).def CHECK_SCAN_DEF=$(SCAN).def CHECK_SETTINGS=flow/settings.tcl $(if $(PLACE_SPARES),CHECK_SPARES=$(PLACED)_spares.tsv) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v "^\[INFO" $(BUILD)/check_floorplan.log; exit $$status
 # the same checks on the signed layout, whose chains pass through the delay cells of hold repair

@@ -54,10 +54,13 @@ spare_lefs = $(foreach lef,$(FLOW_LEFS),--lef $(lef))
 .PHONY: spare-reach spare-list-fails spare-reach-fails
 
 # the spare list of the hand-off is written by the layout stage from its final DEF: $(call spare_list,DEF,LIST)
-spare_list = python3 scripts/spare_list.py --def $(1) $(spare_lefs) --output $(2)
+# SPARE_GROUP names the cells of a group where they differ from release 1.2's
+SPARE_GROUP ?=
+spare_group_arg = $(if $(SPARE_GROUP),--group '$(SPARE_GROUP)')
+spare_list = python3 scripts/spare_list.py --def $(1) $(spare_lefs) $(spare_group_arg) --output $(2)
 
 # reach by kind, groups per control unit, tie fanout and the units' full nets: $(call spare_reach,DEF,LIST,FOLDER)
-spare_reach = python3 scripts/spare_reach.py --def $(1) $(spare_lefs) --list $(2) --limit $(SPARE_LIMIT) \
+spare_reach = python3 scripts/spare_reach.py --def $(1) $(spare_lefs) --list $(2) --limit $(SPARE_LIMIT) $(spare_group_arg) \
 	--report $(3)/reach.txt --nets $(3)/released_nets.txt
 # on the spare layout, or with SPARES and SIGNED on a later layout and its list
 REACH_LIST = $(if $(SPARES),$(SPARES),$(SPARE_LIST))

@@ -31,6 +31,18 @@ if {[llength $banks] != 4 || [llength $tables] != 2} {
     error "expected four $bank_master and two $table_master, found [llength $banks] and [llength $tables]"
 }
 
+# spare groups placed with the logic count in the area from the start
+if {[info exists spare_groups_planned]} {
+    source $spare_settings
+    set group_area 0.0
+    foreach {kind count} [concat $spare_kinds [list $spare_tie $spare_tie_count]] {
+        set group_area [expr {$group_area + $count * [scan_area [[ord::get_db] findMaster sg13g2_$kind]]}]
+    }
+    set spare_area [expr {$spare_groups_planned * $group_area}]
+    puts [format "floorplan: %d spare groups of %.1f um2" $spare_groups_planned $group_area]
+    set cell_area [expr {$cell_area + $spare_area}]
+}
+
 # outline
 set row_height 3.78
 set site_width 0.48
@@ -180,7 +192,12 @@ region_for carrier_intake $intake [list $core_lx $intake_low [expr {$core_lx + $
 
 # echo filter north of the band, so that its lanes and reduction never lie under the bus
 set echo_filter [uncaptured [cells_of {^u_echo_filter\.}]]
-region_for echo_filter $echo_filter [list [expr {$core_lx + $echo_filter_x_share * $core_width}] $intake_low $core_ux $inner_high]
+if {[info exists echo_filter_density]} {
+    set echo_filter_x [expr {$core_ux - $site_width * ceil([total_area $echo_filter] / ($echo_filter_density * ($inner_high - $intake_low)) / $site_width)}]
+} else {
+    set echo_filter_x [expr {$core_lx + $echo_filter_x_share * $core_width}]
+}
+region_for echo_filter $echo_filter [list $echo_filter_x $intake_low $core_ux $inner_high]
 
 # carrier bus: the stage fed by the ports at the west edge, the stage driving ports at the east edge
 set west_stage {}

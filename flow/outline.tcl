@@ -23,3 +23,6 @@ set echo_filter_x_share 0.40
 set intake_density 0.45
 # depth of the box in front of each SRAM's pins, beyond its halo, that holds the read capture registers
 set capture_depth 15.0
+# macros that a placement box may cover: the echo filter box takes in the delay line and the east part
+# of the twiddle table
+set box_macros {echo_filter {*u_delay_line* *u_twiddle_table*}}

@@ -14,5 +14,9 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 }
 
 read_sdc $::env(FLOW_SDC)
+
+# spares built in at placement, excused from the stage reports' clock checks
+if {[info exists ::env(FLOW_SPARES)]} { set ::spare_list $::env(FLOW_SPARES) }
+
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

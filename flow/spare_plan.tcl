@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] spare_settings.tcl]
+source [expr {[info exists spare_settings] ? $spare_settings : [file join [file dirname [info script]] spare_settings.tcl]}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -48,8 +48,20 @@ foreach {match name master_name} [regexp -all -inline -line {^\s*- (\S+) (\S+)} 
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     incr count
 }
+# spare groups that the outline plans from the start count with them, as placed
+set spare_text ""
+if {[info exists spare_groups_planned]} {
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr spares
+    }
+    set spare_text ", $spares spare cells"
+}
 set start [expr {$used / [box_area $core]}]
-result [expr {$count > 0 && abs($start - $utilization) <= 0.01}] utilization [format "%.3f at the start, %d cells and macros (target %.2f)" $start $count $utilization]
+result [expr {$count > 0 && abs($start - $utilization) <= 0.01}] utilization [format "%.3f at the start, %d cells and macros%s (target %.2f)" $start $count $spare_text $utilization]
 
 # macros: inside the core, halos, rows kept clear, signal pins facing the core
 set macros {}
@@ -99,6 +111,33 @@ foreach inst $macros {
         west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}]]
     set facing [expr {[dict get $room $side] >= 2 * $halo}]
     result $facing "pins $name" "signal pins on the $side side ([$inst getOrient]), [format %.0f [microns [dict get $room $side]]] um of core in front"
+}
+
+# placement boxes: none covers a macro that the outline does not allow it
+set regions [$block getRegions]
+result [expr {[llength $regions] > 0}] "placement boxes" "[llength $regions] boxes in the layout"
+foreach region $regions {
+    set name [$region getName]
+    set allowed [expr {[dict exists $box_macros $name] ? [dict get $box_macros $name] : {}}]
+    set covered {}
+    foreach box [$region getBoundaries] {
+        foreach inst $macros {
+            if {![overlaps $box [$inst getBBox]]} continue
+            set listed 0
+            foreach pattern $allowed {
+                if {[string match $pattern [$inst getName]]} { set listed 1 }
+            }
+            if {!$listed} { lappend covered [$inst getName] }
+        }
+    }
+    set covered [lsort -unique $covered]
+    if {[llength $covered]} {
+        result 0 "box $name" "covers $covered"
+    } elseif {[llength $allowed]} {
+        result 1 "box $name" "covers no macro outside $allowed"
+    } else {
+        result 1 "box $name" "covers no macro"
+    }
 }
 
 # ports by edge, as the specification gives them

@@ -25,6 +25,20 @@ class InputError(Exception):
     pass
 
 
+def set_group_plan(text):
+    global TIES_PER_GROUP
+    plan = {}
+    for word in text.split():
+        kind, _, count = word.partition("=")
+        if not count.isdigit() or int(count) < 1 or kind in plan:
+            raise InputError(f"group plan: cannot read '{word}'")
+        plan[kind] = int(count)
+    if TIE_KIND not in plan or set(plan) - {TIE_KIND} != set(GROUP_PLAN):
+        raise InputError(f"group plan: the kinds differ from {' '.join(sorted(GROUP_PLAN))} and {TIE_KIND}")
+    TIES_PER_GROUP = plan.pop(TIE_KIND)
+    GROUP_PLAN.update(plan)
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -347,8 +361,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--record", help="pins and nets of the spares that a metal-only change uses")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--group", help="cells of one group as KIND=COUNT words, ties included, where the layout's"
+                        " groups differ from release 1.2's")
     args = parser.parse_args()
     try:
+        if args.group:
+            set_group_plan(args.group)
         record, problems = read_record(args.record) if args.record else (None, [])
         macros = read_lef(args.lef)
         design = read_def(args.def_path)

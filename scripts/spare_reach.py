@@ -6,7 +6,7 @@ import sys
 import numpy
 
 from scan_chains import SEQUENTIAL
-from spare_list import GROUP_PLAN, HEADER, TIE_FANOUT, TIE_KINDS, InputError, build, classify, loads, read_def, \
+from spare_list import GROUP_PLAN, HEADER, set_group_plan, TIE_FANOUT, TIE_KINDS, InputError, build, classify, loads, read_def, \
     read_lef, signal_pins
 
 UNITS = ["u_register_file", "u_ahb_slave", "u_tmcc_decoder"]
@@ -76,9 +76,13 @@ def main():
     parser.add_argument("--limit", type=float, default=250.0, help="planned reach, um")
     parser.add_argument("--report")
     parser.add_argument("--nets")
+    parser.add_argument("--group", help="cells of one group as KIND=COUNT words, ties included, where the layout's"
+                        " groups differ from release 1.2's")
     args = parser.parse_args()
 
     try:
+        if args.group:
+            set_group_plan(args.group)
         listed, failures = read_list(args.list_path)
         macros = read_lef(args.lef)
         design = read_def(args.def_path)
