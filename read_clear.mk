@@ -220,3 +220,34 @@ rc-patch-fails: $(SPARE_SIGNED).v $(RC_NETLIST) tests/cases/read_clear_netlist_f
 	@grep '^read-clear patch: FAIL net net11795 has 9 loads after the patch, above the fanout limit of 8$$' $(RC_PATCH_BAD)/run.log
 	@test ! -f $(RC_PATCH_BAD)/out/patched.v -a ! -f $(RC_PATCH_BAD)/out/connections.tsv
 	@echo "rc-patch-fails: the patch script failed on a net above the fanout limit, as it must"
+
+# Short core resets across view reads, at the end of reset_core, on the 1.3 bench and RTL: the run must pass
+# there, and fail on the 1.3 RTL with the held fields kept through a core reset, which stands for a register
+# file that captures a withdrawn view read before the clear of its fields reaches it. The 2.0 copy's bench
+# holds the same test, but instantiates the 48-tap top, so the bench part is applied here on its own.
+RV_BENCH_PATCH := tests/cases/reset_view_bench.patch
+RV_KEEP_PATCH := tests/cases/reset_view_keep_fields.patch
+RV_BAD := build/eco/reset_view_fails
+.PHONY: bench-reset-view-fails
+bench-reset-view-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RV_KEEP_PATCH)
+	rm -rf $(RV_BAD) && mkdir -p $(RV_BAD)/rtl_1.3 $(RV_BAD)/keep_fields
+	cp -r $(RC_COPY)/tb $(RV_BAD)/tb
+	patch -s -p1 -d $(RV_BAD) < $(RV_BENCH_PATCH)
+	$(MAKE) --no-print-directory -f tb.mk BENCH_SRC=$(RV_BAD)/ BENCH_LIST=$(RC_COPY)/rtl/files.f \
+		BENCH_BUILD=$(RV_BAD)/rtl_1.3 BENCH_OPTIONS='$(BENCH_QUICK)' $(RV_BAD)/rtl_1.3/obj/tb_sim
+	@if ! $(RV_BAD)/rtl_1.3/obj/tb_sim +test=reset_core +period_ns=$(BENCH_PERIOD_NS) > $(RV_BAD)/rtl_1.3/reset_core.log 2>&1; then \
+		grep -m 5 '^ERROR' $(RV_BAD)/rtl_1.3/reset_core.log; echo "bench-reset-view-fails: reset_core failed on the 1.3 RTL"; exit 1; fi
+	@grep '^short core resets across view reads: 672 reads, 564 refused, 294 ' $(RV_BAD)/rtl_1.3/reset_core.log
+	cp -r $(RC_COPY)/rtl $(RV_BAD)/keep_fields/rtl
+	patch -s -p1 -d $(RV_BAD)/keep_fields < $(RV_KEEP_PATCH)
+	sed 's#^$(RC_COPY)/rtl/#$(RV_BAD)/keep_fields/rtl/#' $(RC_COPY)/rtl/files.f > $(RV_BAD)/keep_fields/files.f
+	@if ! grep -q '^$(RV_BAD)/keep_fields/rtl/ahb_slave.sv$$' $(RV_BAD)/keep_fields/files.f; then \
+		echo "bench-reset-view-fails: the file list does not take the changed RTL"; exit 1; fi
+	$(MAKE) --no-print-directory -f tb.mk BENCH_SRC=$(RV_BAD)/ BENCH_LIST=$(RV_BAD)/keep_fields/files.f \
+		BENCH_BUILD=$(RV_BAD)/keep_fields BENCH_OPTIONS='$(BENCH_QUICK)' $(RV_BAD)/keep_fields/obj/tb_sim
+	@if $(RV_BAD)/keep_fields/obj/tb_sim +test=reset_core +period_ns=$(BENCH_PERIOD_NS) > $(RV_BAD)/keep_fields/reset_core.log 2>&1; then \
+		echo "bench-reset-view-fails: reset_core passed with the held fields kept through a core reset"; exit 1; fi
+	@grep -q 'ERRORS_RC read after the ERRORS_RC read with a core reset of 4 cycles sampled at A + [345], .* (ERROR): returned 00020000, expected 00030000, every event since R0' \
+		$(RV_BAD)/keep_fields/reset_core.log
+	@grep -m 1 'ERRORS_RC read after the ERRORS_RC read' $(RV_BAD)/keep_fields/reset_core.log
+	@echo "bench-reset-view-fails: reset_core passed on the 1.3 RTL and failed with the held fields kept through a core reset, as it must"
