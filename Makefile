@@ -303,3 +303,4 @@ include spares.mk
 include spare_trial.mk
 include read_clear.mk
 include masks.mk
+include t48_copy.mk
