@@ -304,3 +304,4 @@ include spare_trial.mk
 include read_clear.mk
 include masks.mk
 include t48_copy.mk
+include t48.mk

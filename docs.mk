@@ -1,8 +1,9 @@
 # pin table of the integration notes, from the hand-off LEF
 PIN_LEF ?= $(HANDOFF)/$(TOP).lef
-PIN_TABLE := doc/pins.rst
+PIN_TABLE ?= doc/pins.rst
+PIN_TABLE_ARGS ?=
 PIN_TABLE_BAD := $(SCRIPTS_BUILD)/pin_table_fails
-pin_table = python3 scripts/pin_table.py --lef $(1) --interface doc/interface.rst
+pin_table = python3 scripts/pin_table.py --lef $(1) --interface doc/interface.rst $(PIN_TABLE_ARGS)
 
 .PHONY: pin-table pin-table-check pin-table-fails
 
