@@ -1,4 +1,6 @@
 SCRIPTS_BUILD ?= build/scripts
+# a comma inside a call's argument
+, := ,
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_JOBS ?= 8
 # --release for a release run, --record to renew runs/signoff.csv
@@ -198,8 +200,9 @@ reset-trunk-fails:
 	@echo "reset-trunk-fails: the net without its rule failed, as it must"
 
 # the 1.0 layout rebuilt to GDS and signed, the clip_count ECO applied to it and signed, the spares added to
-# that and signed, and the read-and-clear views rewired from the spares in metal and signed, with the hand-off
-# views written from the 1.3 layout; then the project's scripts on all four layouts, of which the first signs
+# that and signed, the read-and-clear views rewired from the spares in metal and signed, with the hand-off
+# views written from the 1.3 layout, and the 48-tap derivative built on its own outline and signed with its
+# views in a folder of their own; then the project's scripts on all five layouts, of which the first signs
 # each set of views with its own run's verdict
 SIGNOFF_STEPS := handoff-sign handoff-sign-fails handoff-timing handoff-timing-fails handoff-antenna-fails \
 	check-floorplan-final scan-shift four-state route-ratio clock-report clock-report-fails reset-trunk reset-trunk-fails \
@@ -236,11 +239,14 @@ signoff:
 	$(SUBMAKE) rc-layout rc-masks
 	$(SUBMAKE) handoff $(RC_VARS)
 	$(SUBMAKE) signoff-run $(RC_VARS)
+	$(SUBMAKE) t48-layout
+	$(SUBMAKE) t48-handoff t48-signoff-run
 	@status=0; \
 	echo "scripts on the 1.0 layout"; $(SUBMAKE) signoff-scripts $(BASE_VARS) || status=1; \
 	echo "scripts on the $(ECO_NAME) layout"; $(SUBMAKE) signoff-scripts $(ECO_VARS) || status=1; \
 	echo "scripts on the spare layout"; $(SUBMAKE) signoff-scripts $(SPARE_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(SPARE_STEPS)' || status=1; \
 	echo "scripts on the $(RC_NAME) layout"; $(SUBMAKE) signoff-scripts $(RC_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(RC_STEPS)' || status=1; \
+	echo "scripts on the 48-tap layout"; $(SUBMAKE) t48-scripts || status=1; \
 	exit $$status
 
 # one whole run of the named configuration, its log and exit status kept for the scripts
@@ -271,13 +277,17 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the checks of every landing. The function checks and model tests run on the 1.3 copy, which holds the 1.1
-# change too. To keep the run near 20 minutes, the 1.1 copy's function checks and model tests, and the bad
-# inputs of its bench (bench-clip-fails) and cone finder (eco-cones-fails), gave way; make signoff still
-# signs the 1.1 layout with its whole run, and the two bad inputs run by their own targets.
+# the checks of every landing. The function checks run on the 1.0 sources and on the 2.0 copy, side by side,
+# and the two placements likewise. The 1.3 copy, which holds the 1.1 change too, is frozen: its function checks
+# and model tests, and those of the 1.1 copy, gave way to keep the run within 30 minutes and run by
+# rc-function-checks; make signoff still signs every released layout with its whole run.
 CI_BUILD := $(SCRIPTS_BUILD)/ci
+CI_JOBS ?= 7
+# two commands side by side, each with its own log, failing if either fails: $(call side_by_side,A,B,NAME)
+side_by_side = sh -c '($(1)) > $(CI_BUILD)/$(3)_a.log 2>&1 & first=$$!; ($(2)) > $(CI_BUILD)/$(3)_b.log 2>&1; second=$$?; \
+	wait $$first; first=$$?; tail -n 3 $(CI_BUILD)/$(3)_a.log $(CI_BUILD)/$(3)_b.log; test $$first -eq 0 && test $$second -eq 0'
 ci:
-	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_rc build/signoff/early && mkdir -p $(CI_BUILD)
+	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_t48 build/signoff/early build/signoff/t48_early && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
 	step() { \
 		name=$$1; shift; start=$$(date +%s); \
@@ -288,12 +298,19 @@ ci:
 			tail -n 15 $(CI_BUILD)/$$name.log | sed 's/^/    /'; \
 		fi; \
 	}; \
-	step signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS); \
-	step place $(SUBMAKE) place; \
-	step equivalence $(SUBMAKE) equivalence; \
-	step signoff-early signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff/early; \
+	step t48-copy $(SUBMAKE) t48-copy; \
+	step signoff-function $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
+		--out build/signoff/ci -j $(CI_JOBS),signoff run $(T48_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
+		--out build/signoff/ci_t48 -j $(CI_JOBS),function); \
+	step place $(call side_by_side,$(SUBMAKE) place,$(SUBMAKE) t48-place,place); \
+	step equivalence $(call side_by_side,$(SUBMAKE) equivalence,$(SUBMAKE) t48-equivalence,equivalence); \
+	step signoff-early $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff/early,\
+		signoff run $(T48_CONFIG) --early $(T48_BUILD)/4_placed.def --out build/signoff/t48_early,early); \
 	step check-floorplan $(SUBMAKE) check-floorplan check-floorplan-fails; \
+	step t48-check-floorplan $(SUBMAKE) t48-check-floorplan; \
 	step model-test $(MAKE) --no-print-directory -f model.mk model-test; \
+	step t48-model-test $(SUBMAKE) t48-model-test; \
+	step t48-cases-fails $(SUBMAKE) t48-cases-fails; \
 	step scan-shift $(SUBMAKE) scan-shift; \
 	step scan-shift-fails $(SUBMAKE) scan-shift-fails; \
 	step spares-checks-fails $(SUBMAKE) spares-checks-fails; \
@@ -302,17 +319,23 @@ ci:
 	step route-ratio-fails $(SUBMAKE) route-ratio-fails; \
 	step bench-landing-fails $(SUBMAKE) bench-landing-fails; \
 	step eco-copy-fails $(SUBMAKE) eco-copy-fails; \
-	step rc-function sh -c '$(SUBMAKE) rc-copy && signoff run $(RC_CONFIG) --only lock,design,bench,coverage,mutants \
-		--out build/signoff/ci_rc -j $(SIGNOFF_JOBS)'; \
-	step rc-model-test $(SUBMAKE) rc-model-test; \
 	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
+	step t48-copy-fails $(SUBMAKE) t48-copy-fails; \
 	step bench-rc-fails $(SUBMAKE) bench-rc-fails; \
+	step bench-reset-view-fails $(SUBMAKE) bench-reset-view-fails; \
 	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
 	step spare-list-fails $(SUBMAKE) spare-list-fails; \
 	step spare-state-fails $(SUBMAKE) spare-state-fails; \
 	step spare-state-checks-fails $(SUBMAKE) spare-state-checks-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the frozen 1.3 copy's function checks and model tests, out of CI
+.PHONY: rc-function-checks
+rc-function-checks:
+	$(SUBMAKE) rc-copy
+	signoff run $(RC_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rc -j $(SIGNOFF_JOBS)
+	$(SUBMAKE) rc-model-test
 
 # the ECO layout's views and scripts alone, after make signoff or a run of its configuration
 .PHONY: eco-handoff eco-scripts eco-signoff-run
