@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
-Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), and rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout).
+Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout), and rows H1 to H5 from the reading of the release 2.0 plan (the 48-tap derivative on an outline of its own).
 
 .. list-table::
    :header-rows: 1
@@ -150,5 +150,32 @@ Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the r
      - low
      - A patch gate's unused input stays low or is tied to one of its own used inputs; a ``tiehi`` is used only where nothing else serves, and the goal on cells added equals the number so used, with the reason. The patch uses none, so the goal is 0.
      - ``make rc-patch`` (counts spare ``tiehi`` given a net: 0) and the sign-off goals of ``signoff/loop_canceller_read_clear.toml`` on the 1.3 layout
+   * - H1
+     - The flow built only ``loop_canceller`` at TAPS = 32 in the 1.0 outline. Synthesis, layout setup, the equivalence jobs, the scan-shift bench and the hand-off named the top, and the floorplan always applied the 1.0 core, where 48 taps start near 51% and fail the floorplan check's 46% rule. A renamed copy would not synthesize, and an unrenamed one built with the default gave a 32-tap netlist that CI's equivalence and the testbench (which accepts 32, 48 or 64 taps) both pass. Editing these shared scripts reruns every stage, and the 1.3 patch netlist taps generated net names, so a rebuild that is not bit-identical breaks release 1.3.
+     - high
+     - The top module, the tap count, the file list, the constraints folder, the build folder and a settings file for the outline and boxes became make variables (``TOP``, ``TAPS``, ``RTL_LIST``, ``SDC_DIR``, ``BUILD``, ``FLOW_OUTLINE``) with the defaults of release 1.0, landed alone in commit 6b2ce3e, with the synthesis script's top module argument in 38b7cf0. ``t48.mk`` sets 48 taps, the derivative's name and its settings, and its views carry their own names.
+     - the four released layouts, rebuilt after the change, gave their recorded DEFs (sha256 2c7451df, 0475a7b6, 38edeb53 and dbd477d1); the derivative's testbench reports 48 taps, held by its sign-off goal ``bench_taps`` = 48
+   * - H2
+     - The workload read every tap at the fixed cycle 103,200 and placed the second symbol's last pilot at 104,000, cycles chosen for a 32-tap solve that ended at 73,252. At 48 taps the first solve ends at 103,191 to 103,206, the status poll waits behind 48 queued tap reads of 24 to 35 cycles each, and the testbench would report about 91,050 to 91,600 cycles against 91,856, so the testbench and not the design would use up the margin.
+     - medium
+     - The readback starts 300 cycles after the first solve's last update and the second symbol's last pilot comes 800 cycles later, both placed from the solve's end in ``eco/t48.patch``. The specification gives the expected figure, about 89,900 cycles.
+     - testbench run ``workload`` of the derivative (figure ``tap_update_cycles``) and its sign-off goal ``tap_update_margin_cycles``; the case generator stops when the first solve ends less than 64 cycles before the readback
+   * - H3
+     - Grown west at the 1.0 density, the echo filter box (about 940,000 um2 against 628,000 in 1.0) reached about x 430 to 470 um and covered the twiddle table, its capture box and the solver's place. A box keeps other cells out, so the solver would be pushed 150 to 500 um from its table, on a multiply class that had +0.325 ns.
+     - medium
+     - The box, the table and the solver were settled together, with the table and the solver below the carrier bus band and the box stopping at x 539.5 um. The floorplan check fails on a box that covers a macro not listed for it in the outline settings, which allow the echo filter box the delay line alone.
+     - the floorplan check of ``make t48-check-floorplan`` on the derivative's placed layout (every box item passed) and on its bad input ``tests/cases/box_over_table.tcl`` (the table moved into the filter box, which failed); the solver multiply class at placement, +1.043 ns at the slow corner, the worst path of the placed layout
+   * - H4
+     - A placement gate that accepts a slack within 5% of the period passes a layout that, losing what release 1.0 lost after placement (0.84 to 0.94 ns), lands near -1.2 ns at sign-off. The derivative's growth is all in wiring, which the later stages add.
+     - high
+     - The placed setup slack at the slow corner, with scan flops, clock gates, OCV and uncertainty, must be at least +0.9 ns before the derivative's RTL freeze, and the slack is recorded at every stage.
+     - the slack by stage of the first full pass (specification, section Release 2.0 48-tap derivative): +1.043 ns placed, +0.380 ns after the final stage; the derivative's sign-off run
+   * - H5
+     - CI took 27 minutes after the 1.1 copy's checks left it. The derivative's function checks (780 s at four jobs for one copy) and a second flow through placement would take it to 45 to 50 minutes.
+     - medium
+     - The frozen 1.3 copy's function checks and model tests leave CI for a target of their own (``make rc-function-checks``), and CI runs the function checks, placements, equivalence jobs and early runs of release 1.0 and of the derivative side by side.
+     - CI's measured time, recorded in the README against 30 minutes
 
 The same reading found that the integration notes advised keeping ``base_layers`` beside ``logic``, which a metal-only change of function cannot do; the notes are corrected in release 1.3 (section Spare cells).
+
+Of the runs named for rows H1 to H5, the derivative's testbench runs, its sign-off run and the time of CI with the derivative have not been measured yet.

@@ -4,6 +4,7 @@ Integration notes
 
 ``loop_canceller`` is a flat hard block for one ISDB-T gap-filler chip.
 It sits between the demodulator on its west side and the transmit-path remodulator on its east side.
+Release 2.0 is a separate macro, the 48-tap derivative ``loop_canceller_t48`` on a larger outline, and section Release 2.0 48-tap derivative gives what differs for it.
 This chapter states what the chip must provide and what it receives.
 The pin positions, clock arrivals, macro placements and chain lengths below are those of release 1.3: the release 1.2 layout with the read-and-clear views ``CLIP_COUNT_RC`` and ``ERRORS_RC`` wired from its spare cells in the metal and via layers alone (section Spare cells, ``build/read_clear/layout/6_final.def``, sha256 d9ddf854).
 Release 1.2 is the release 1.1 layout with 37 groups of spare cells added (``build/spares/layout/6_final.def``, sha256 38edeb53).
@@ -487,3 +488,120 @@ The change needs new masks for ``Metal2``, ``Metal3``, ``Metal4`` and ``Metal5``
 
 With the used spares left out, every placed cell of 1.3 is within 250 um of a free spare of each kind except six kinds near the register file, whose spares of groups 14 and 15 were used: ``nand2_2`` (farthest cell 262.6 um, 75 cells beyond 250 um), ``or2_2`` (301.0 um, 566 cells), ``xor2_1`` (292.4 um, 351), ``xnor2_1`` (287.2 um, 338), ``mux2_2`` (290.0 um, 327) and ``a21oi_2`` (307.3 um, 508), the farthest of each between 1,340 and 1,390 um in x and 390 and 445 um in y (``make spare-reach`` on the 1.3 layout).
 A further change in the register file must take those kinds from groups 08 or 20, whose spares are the nearest free ones at up to about 310 um, or build them from the free ``nand2_2``, ``nor2_2`` and ``inv_2`` that remain in reach.
+
+Release 2.0 48-tap derivative
+=============================
+
+``loop_canceller_t48`` is the block at 48 taps with three lanes, with the function, ports and register rules of release 1.3 (:doc:`interface`, section Release 2.0 at 48 taps).
+It is a macro of its own on a larger outline, so a chip that takes it in place of ``loop_canceller`` needs a new floorplan around it.
+The sections above hold for it except where this section says otherwise.
+The figures below come from the first full pass of its flow in ``build/t48/flow``, and those of its hand-off views and sign-off run are still to come.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.3
+   * - Die
+     - 2,031.84 x 1,277.64 um (2,595,960 um2)
+     - 1,910.88 x 1,202.04 um (2,296,954 um2)
+   * - Core, lower-left corner at (12.00, 11.34)
+     - 2,007.84 x 1,254.96 um
+     - 1,886.88 x 1,179.36 um
+
+Every port keeps its edge of release 1.3, and the interfaces keep their order along each edge.
+The pins are spread along the new edges, each interface within the range that the pin placer is given (``build/t48/flow/1_floorplan.log``).
+
+.. list-table:: Pin ranges, x on the north and south edges and y on the west and east edges (um)
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Release 2.0
+     - Release 1.3
+   * - Received samples
+     - north
+     - 1,625.96 to 2,019.84
+     - 1,625.96 to 1,898.88
+   * - AHB-Lite, clocks, resets, test and scan
+     - south
+     - 1,625.96 to 2,019.84
+     - 1,625.96 to 1,898.88
+   * - Carrier bus in
+     - west
+     - 363.03 to 513.03
+     - 337.32 to 487.32
+   * - Carrier stream
+     - west
+     - 533.03 to 822.77
+     - 507.32 to 772.12
+   * - Cancelled samples
+     - west
+     - 822.77 to 1,132.52
+     - 772.12 to 1,056.92
+   * - Carrier bus out
+     - east
+     - 363.03 to 513.03
+     - 337.32 to 487.32
+   * - Reference samples
+     - east
+     - 533.03 to 705.83
+     - 507.32 to 655.94
+
+The pin table of the derivative gives the position and layer of every pin.
+
+.. include:: pins_t48.rst
+
+Memories and test
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in the netlist and DEF
+     - Lower-left corner (um), orientation
+   * - ``u_pilot_history.u_history_bank0.u_macro``
+     - (12.00, 1145.34), N
+   * - ``u_pilot_history.u_history_bank1.u_macro``
+     - (826.08, 1145.34), N
+   * - ``u_pilot_history.u_history_bank2.u_macro``
+     - (12.00, 11.34), FS
+   * - ``u_pilot_history.u_history_bank3.u_macro``
+     - (826.08, 11.34), FS
+   * - ``u_tap_solver.u_twiddle_generator.u_twiddle_table.u_macro``
+     - (602.88, 215.46), N
+   * - ``u_echo_filter.u_delay_line.u_macro``
+     - (1602.72, 718.20), N
+
+The macros, their words and their tied pins are those of section Memories.
+
+The nine chains keep their ports and clocks.
+Chains 0, 1, 2, 4, 5 and 6 hold 733 flops, chains 3 and 7 hold 732, and the ``hclk`` chain 8 holds 100, which is 5,962 flops in all (``build/t48/flow/3_scan.log``).
+The netlist also holds 100 spare scan flops, which are on no chain and have their clocks tied low.
+The scan shift through the nine chains passed on the final netlist of the first pass (``make t48-scripts``, ``runs/t48.rst``).
+
+Power
+-----
+
+The chip's straps follow the rule of section Power.
+At a pitch of 150 um per net at least eight straps per net cross the 1,277.64 um height, since 1,277.64 / 150 = 8.5 gives eight or nine by the offset of the straps, which is the count over release 1.3 too.
+Across the 2,031.84 um width a 10 um strap has 0.0145 x 2,031.84 / 10 = 2.95 ohm, against 2.77 ohm over release 1.3.
+The third lane adds switching in the workload, so the drop at the straps was solved again on the derivative's layout: fed only at the strap crossings, the first pass drops 2.34 mV (0.195%) on VDD and 2.94 mV (0.245%) on VSS at 57.7 mW, within the block's share of 0.5% per rail (``make ir-straps`` in ``make t48-scripts``, ``runs/t48.rst``).
+
+Software
+--------
+
+Software reads the size from ``CONFIG`` and the taps from their 48 words (:doc:`interface`, section Release 2.0 at 48 taps).
+A solve ends at most 89,883 cycles (674 us) after the last carrier, so software that reloads the twiddle table may wait that long for ``STATUS.SOLVE_BUSY`` to read 0.
+
+Hand-off views
+--------------
+
+``make signoff`` writes the derivative's views into ``build/handoff_2.0``, apart from the views of releases 1.0 to 1.3, and every file is named after the macro.
+The set holds ``loop_canceller_t48.gds``, ``loop_canceller_t48.lef``, ``loop_canceller_t48.v``, ``loop_canceller_t48_slow.spef``, ``loop_canceller_t48_fast.spef``, ``loop_canceller_t48_slow.lib`` and ``loop_canceller_t48_fast.lib`` (libraries ``loop_canceller_t48_slow`` and ``loop_canceller_t48_fast``), ``loop_canceller_t48_func.sdc``, ``loop_canceller_t48_shift.sdc``, the spare list ``loop_canceller_t48_spares.tsv`` and a manifest of its own, whose first line is ``loop_canceller_t48 hand-off views`` and whose release is 2.0.
+There is no mask change list, since no change has been made on the derivative's layout.
+The views, the clock arrivals that the hand-off SDC refers its budgets to, and the hand-off timing against sign-off come with the derivative's sign-off run.

@@ -3,6 +3,7 @@ Interface
 =========
 
 This chapter gives what is seen at the ports and registers of ``loop_canceller``, fully enough to verify the block from it.
+It holds for the 48-tap derivative ``loop_canceller_t48`` of release 2.0 too, except for the registers that section Release 2.0 at 48 taps lists.
 Cycle numbers count rising edges of the port's clock, as in :doc:`specification`.
 An input "in cycle n" is sampled by the edge that ends cycle n.
 
@@ -491,3 +492,31 @@ Where requests meet
      - The reference counts in W for the frame that the received sample starts.
    * - A symbol start that finds a frame, and the carriers around it
      - The mask and ``TMCC_LAYERS`` change at the end of cycle c + 1 for a symbol start accepted in cycle c. The symbol-start carrier itself uses the old mask, and every later carrier the new one.
+
+Release 2.0 at 48 taps
+======================
+
+``loop_canceller_t48`` has the ports, budgets, responses, crossing, resets, register map and rules of release 1.3, with TAPS = 48.
+Only the registers below follow the tap count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Release 1.3 (TAPS = 32)
+     - Release 2.0 (TAPS = 48)
+   * - 0x000
+     - ``CONFIG``
+     - 0x0000_0220 (32 taps, 2 lanes)
+     - 0x0000_0330 (48 taps, 3 lanes)
+   * - 0x800 to 0x800 + 4 (TAPS - 1)
+     - ``TAP[t]``
+     - 0x800 to 0x87C, 32 words
+     - 0x800 to 0x8BC, 48 words
+   * - 0x800 + 4 TAPS and above
+     - unmapped, ERROR
+     - 0x880 to 0xFFC
+     - 0x8C0 to 0xFFC
+
+Software can tell the two sizes apart by ``CONFIG``.

@@ -6,6 +6,7 @@ The canceller removes the transmitter's own signal from the received signal of a
 A gap filler retransmits on the frequency it receives, so part of its output couples back into the receive antenna a few tens of microseconds later.
 The block models that coupling path as a short complex filter, subtracts the filter's estimate from every received sample, and refines the filter once per OFDM symbol from the scattered pilots that the demodulator recovers after cancellation.
 It sits between the demodulator (west) and the transmit-path remodulator (east) and is hardened flat on IHP SG13G2 as the level ``loop_canceller``.
+Release 2.0 is the same block at 48 taps, hardened as ``loop_canceller_t48`` on an outline of its own (section Release 2.0 48-tap derivative).
 
 This document is the specification.
 The ports, registers and access outcomes are in :doc:`interface`, the chip-level rules in :doc:`integration`, and the design review in :doc:`design_review`.
@@ -590,9 +591,10 @@ Read data leave the macro about 5.15 ns after the clock edge at the slow corner,
 Size
 ====
 
-TAPS may be 32, 48 or 64 (lanes = TAPS / 16).
+TAPS may be 32, 48 or 64 (lanes = TAPS / 16), and two sizes are built.
 The first synthesis at the slow corner gave 29,786 cells at 32 taps, 35,526 at 48 and 40,990 at 64, six SRAMs and clock gates included (``runs/synthesis_taps.rst``).
-32 taps is nearest the planned 32,000 cells, so TAPS = 32 with two lanes, and the filter covers delays D to D + 31 samples.
+32 taps is nearest the planned 32,000 cells, so releases 1.0 to 1.3 (``loop_canceller``) have TAPS = 32 with two lanes, and their filter covers delays D to D + 31 samples.
+Release 2.0 (``loop_canceller_t48``) has TAPS = 48 with three lanes, and its filter covers delays D to D + 47 samples (section Release 2.0 48-tap derivative).
 
 Release 1.1 ECO
 ---------------
@@ -747,6 +749,258 @@ The views reach all 32 bits of the read data and both counters, so copying the c
 The change needs a read strobe for each view (the core performs a read of the view's word), ORed into the existing read select and clear net of its counter, and an AND-OR on bit 0 of each of the five counts for the restart from the event of that cycle.
 Its nets do not match the synthesis of the copy one by one, so the patched 1.2 netlist must be proved equivalent to that synthesis as a whole.
 
+Release 2.0 48-tap derivative
+-----------------------------
+
+Release 2.0 is the block at TAPS = 48, with three lanes, hardened as a macro of its own (``loop_canceller_t48``) on an outline of its own.
+A 48-tap filter spans a coupling path half as long again as a 32-tap one, which a repeater with longer echoes in its loop needs.
+The function is that of release 1.3.
+The 32-tap releases stay as they are, and ``make signoff`` still rebuilds and signs 1.0, 1.1, 1.2 and 1.3 before the derivative.
+
+Sources and build
+^^^^^^^^^^^^^^^^^
+
+The derivative's RTL, model, cases and testbench are those of release 1.3 with one more patch, ``eco/t48.patch``.
+It sets the default of TAPS to 48 in the RTL and the model, names the top module ``loop_canceller_t48`` so that the two macros cannot be confused in a chip library, and places the workload's tap readback from the end of the first solve.
+``make t48-copy`` applies ``eco/clip_count.patch``, ``eco/read_clear.patch`` and ``eco/t48.patch`` in that order to a copy under ``build/t48/copy``.
+The copy's own model then writes the 48-tap cases there, because the patch would otherwise carry some 6 MB of them.
+The copy's check fails when a path that the copy names lies outside it, as ``make t48-copy-fails`` shows for a file list that names the checkout's or the 1.3 copy's ``register_file.sv``.
+No RTL file is duplicated in the repository.
+The testbench overrides no parameter, so it runs the copy at its default of 48 taps and reads the tap count from ``CONFIG``.
+
+The flow is that of release 1.0.
+The top module, the tap count, the file list, the constraints folder, the build folder and a settings file for the outline and placement boxes are make variables (``TOP``, ``TAPS``, ``RTL_LIST``, ``SDC_DIR``, ``BUILD``, ``FLOW_OUTLINE``) whose defaults are those of release 1.0.
+Rebuilt with the defaults, the four released layouts give their recorded DEFs (design review H1).
+``t48.mk`` sets the variables for the derivative, which builds in ``build/t48/flow`` with its outline and boxes from ``flow/t48_outline.tcl`` and its spare groups from ``flow/t48_spare_settings.tcl``, built in at placement (``PLACE_SPARES``).
+An RTL change beyond the size and the name needs a reason from a report, a review or a failing test, goes into ``eco/t48.patch``, and leaves the 32-tap releases unchanged.
+The derivative has an RTL freeze of its own.
+
+Function and tap update
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Only the size changes.
+The window holds 48 samples, in slot s of a frame lane l (0 to 2) multiplies window position 16 l + s by tap 16 l + s, and the three lane sums are reduced into the one 31-bit accumulator.
+Throughput stays one sample per 16 cycles and the latency three cycles.
+``CONFIG`` and the tap words are given in :doc:`interface` (section Release 2.0 at 48 taps).
+
+The last update of a solve lands 1872 x 48 + 12 = 89,868 cycles after the last carrier, plus at most 15 cycles of frame deferral.
+The limit is 1872 x 48 + 2,000 = 91,856 cycles, which leaves at least 1,973 cycles.
+The testbench's figure ``tap_update_cycles`` is an upper bound, taken by polling ``STATUS`` over AHB (59,953 cycles against at most 59,931 in release 1.3), so at 48 taps it is expected near 89,900 cycles.
+The whole sign-off run ``signoff_t48`` of the first pass measured 89,920 cycles, a margin of 1,936 (``runs/t48.rst``); the same copy with the workload's readback at the fixed cycle chosen for 32 taps measured 91,057, a margin of 799.
+
+In the workload the full tap readback starts 300 cycles after the first solve's last update, and the second symbol's last pilot comes 800 cycles after that.
+Both follow from the solve's end, so the 48 queued tap reads never hold the bus while the status poll waits for that end (design review H2).
+The case generator stops when the first solve ends less than 64 cycles before the readback.
+
+Size
+^^^^
+
+The first synthesis at 48 taps with the function of release 1.3 (``make t48-synth``, ``build/t48/flow/synth/results.txt``) has 12% more cells than the planned 32,000 and lies within the ceiling of 64,000.
+The 1.3 copy at 32 taps has 30,234 cells.
+
+.. list-table:: Synthesis at 32 and 48 taps
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (32 taps)
+     - Release 2.0 (48 taps)
+   * - Cells, six SRAMs and clock gates included
+     - 30,054
+     - 35,738
+   * - Registers
+     - 5,021
+     - 5,962
+   * - Area with SRAMs (um2)
+     - 954,233
+     - 1,047,016
+   * - Logic area (um2)
+     - 482,534
+     - 575,317
+   * - Cell area at scan size (um2)
+     - 555,582
+     - 662,064
+
+The release 1.0 column is the netlist of the rebuild after the make variables landed (``build/flow/synth/results.txt``).
+Scan size counts each flop at the area of its scan twin, as the floorplan does.
+The third lane with its window positions, taps and reduction input is nearly all of the growth, and the echo filter grows by 43%.
+
+.. list-table:: Cell area at scan size by unit (um2)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 2.0
+   * - Echo filter
+     - 242,482 (12,723 cells)
+     - 346,828 (18,259 cells)
+   * - Tap solver
+     - 120,195
+     - 120,101
+   * - TMCC decoder
+     - 115,256
+     - 115,621
+   * - Pilot history
+     - 28,223
+     - 28,216
+   * - Pilot extractor
+     - 16,275
+     - 16,324
+   * - Register file
+     - 11,425
+     - 13,151
+   * - Carrier bus
+     - 12,320
+     - 12,320
+   * - AHB slave
+     - 8,894
+     - 8,943
+   * - Reset synchronizer, top-level buffers and ties
+     - 512
+     - 561
+   * - Total
+     - 555,582
+     - 662,064
+
+Spare cells
+^^^^^^^^^^^
+
+The derivative carries spare groups by the rules of release 1.2 (section Release 1.2 spare cells), with two changes that follow from release 1.3.
+The 1.3 change used five ``nand2_2``, four ``nor2_2``, three ``inv_2``, three ``or2_2``, two each of ``xor2_1``, ``xnor2_1``, ``mux2_2`` and ``a21oi_2``, one ``and2_2`` and one ``nand3_1``, from groups in the register file and the AHB slave.
+``mux2_2`` ran out within reach there and was built from other kinds, and after the change six kinds had no free spare within 250 um of parts of the register file.
+A group of the derivative therefore holds three each of ``inv_2``, ``nand2_2`` and ``nor2_2`` and two each of ``or2_2``, ``mux2_2`` and ``a21oi_2``, and the register file and the AHB slave hold three groups each.
+A control unit then offers three times the ``or2_2``, ``mux2_2`` and ``a21oi_2`` of release 1.2 and more than twice its inverters and two-input gates.
+The 63 inputs of a group need eight ``tielo`` cells at the kit's limit of eight loads.
+
+.. list-table:: Cells of one spare group, release 2.0
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Inputs
+   * - ``inv_2``, ``nand2_2``, ``nor2_2``
+     - 3 each
+     - 15
+   * - ``or2_2``, ``mux2_2``, ``a21oi_2``
+     - 2 each
+     - 16
+   * - ``and2_2``, ``xor2_1``, ``xnor2_1``, ``o21ai_1``, ``nand3_1``
+     - 1 each
+     - 12
+   * - ``buf_2``, ``buf_4``
+     - 2 each
+     - 4
+   * - ``buf_8``
+     - 1
+     - 1
+   * - ``dlygate4sd3_1``
+     - 2
+     - 2
+   * - ``sdfrbpq_1``
+     - 2
+     - 10
+   * - ``slgcp_1``
+     - 1
+     - 3
+   * - ``tiehi`` (spare, output open)
+     - 1
+     - 0
+   * - ``tielo`` (ties the group's inputs)
+     - 8
+     -
+   * - Total
+     - 39
+     - 63
+
+The groups are built in at placement instead of being added to a signed layout.
+The plan step finds their sites in the placed logic (``build/t48/flow/4_1_place.odb``), the spare stage adds them before the clock tree, and the clock tree, routing and repair then work around them.
+A lattice node keeps its group when at least 100 placed cells lie nearest it (200 in release 1.2).
+The plan (``build/t48/flow/spare_plan/plan.log``) gave the following.
+
+.. list-table:: Spare plan, release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+   * - Groups
+     - 50 (30 on the lattice of 190 um radius, 6 for the control units, 14 added for reach)
+   * - Cells
+     - 1,950, which is 4.4% of the 44,469 placed standard cells
+   * - Tie nets and tied inputs
+     - 400 and 3,150
+   * - Groups in the register file, the AHB slave and the TMCC decoder
+     - 3 (09, 13, 16), 3 (08, 10, 12) and 5 (33, 34, 35, 41, 46)
+   * - Reach bound
+     - 250.0 um
+
+The reach has not yet been measured on the derivative's routed layout (``make spare-reach``).
+
+Scan and clocks
+^^^^^^^^^^^^^^^
+
+The scan ports do not change, so the derivative keeps the nine chains.
+The scan stage (``build/t48/flow/3_scan.log``) stitched 733 flops into each of the core chains 0, 1, 2, 4, 5 and 6, 732 into chains 3 and 7 and 100 into the ``hclk`` chain 8, which is all 5,962 registers.
+Release 1.0's core chains hold 613 to 617 flops.
+The 100 spare flops are on no chain.
+
+The clock tree keeps the structure of release 1.0.
+After the clock tree the six SRAM clock pins lead the mean register arrival at the slow corner (2.054 ns) by 0.56 to 0.80 ns, the twiddle table by the least (``build/t48/flow/5_clock.log``).
+
+Timing by stage
+^^^^^^^^^^^^^^^
+
+At 32 taps the worst setup classes (the tap update's step shift, the lane and solver multipliers, the lane reduction) are logic depth that 48 taps does not change.
+The growth is in wiring, which the stages after placement add, and release 1.0 lost 0.84 to 0.94 ns of its placed +0.98 ns through the clock tree, routing and sign-off extraction.
+The derivative's placed setup slack at the slow corner, with scan flops, clock gates, OCV and uncertainty, must therefore be at least +0.9 ns before its RTL freeze, and a path below that is mended in ``eco/t48.patch`` with its reason (design review H4).
+The first full pass (``make t48-layout``, stage logs in ``build/t48/flow``) gave these slacks from the flow's own timing, with ideal clocks at placement and hold repaired from the clock tree on.
+
+.. list-table:: Slack by stage, first full pass (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup
+     - Fast setup
+     - Slow hold
+     - Fast hold
+   * - Placement
+     - +1.043
+     - +2.528
+     - -0.344, ideal clocks
+     - -0.152, ideal clocks
+   * - Clock tree
+     - +0.611
+     - +2.360
+     - +0.202
+     - +0.099
+   * - Global route
+     - +0.322
+     - +2.542
+     - +0.061
+     - +0.034
+   * - Detailed route
+     - +0.387
+     - +2.568
+     - -0.042
+     - +0.010
+   * - Final, after the ECO stage
+     - +0.380
+     - +2.524
+     - +0.257
+     - +0.079
+
+The worst placed path is the solver's multiply (``u_tap_solver.product_qr``), and the worst final one the tap update's step shift (``u_tap_solver.tap_update_delta_re``) ahead of the lane products (+0.43 ns).
+The router's checks of the final layout report no DRC or antenna violation (``eco_drc.rpt`` and ``eco_antennas.rpt`` are empty).
+The slack after sign-off's own extraction comes with the derivative's sign-off run.
+
+Sign-off
+^^^^^^^^
+
+``signoff/loop_canceller_t48.toml`` includes the derivative's own locked limits, ``signoff/loop_canceller_t48.limits.toml``, and the shared settings of ``signoff/loop_canceller.common.toml``.
+The limits are those of release 1.0 without the die-area goal, with a goal that the testbench measures 48 taps (``bench_taps``).
+The die-area goal is added once the outline is fixed at the derivative's RTL freeze.
+The configuration has no ``[frozen]`` table, since nothing is kept from a released layout, and its figures are recorded under the run name ``signoff_t48``.
+CI runs the derivative's function checks, placement, equivalence and early run beside those of release 1.0, and the function checks and model tests of the frozen 1.3 copy run outside it (``make rc-function-checks``, design review H5).
+The block's share of the static drop stays 0.5% per rail, and the drop at the chip's straps is solved again on the derivative's layout (:doc:`integration`, section Release 2.0 48-tap derivative).
+
 Floorplan
 =========
 
@@ -761,11 +1015,94 @@ Every macro has a 15 um halo, and a box 15 um deep in front of each macro's pins
 
 Between the rows the logic follows the data from west to east.
 The TMCC decoder and pilot extractor sit in a box at the west edge by the carrier pins, the solver sits between the banks next to the twiddle table, and the echo filter fills a box from 0.40 of the core width to the east edge above the carrier bus band.
+That box takes in the delay line and the east part of the twiddle table, the two macros that the outline settings allow it to cover.
 The carrier bus runs in its own 150 um band at 0.34 of the core height, with its first stage at the west edge and its second at the east edge, so the filter's reduction never lies under it.
 The routed window-to-lane and reduction nets average 1.09 times their half-perimeter (``make route-ratio``).
 
 The grid has Metal1 rails, Metal5 stripes and TopMetal1 stripes over the whole block, which are the block's supply pins.
 Over every macro the Metal5 straps cross all of its Metal4 supply stripes in both bands (200 on each 256x64 bank, 104 on each 256x32 macro), and VDDARRAY! is tied to VDD.
+
+Release 2.0 derivative
+----------------------
+
+The derivative's outline is derived from its measured area as that of release 1.0 was.
+The spare groups are placed with the logic, so the 50 planned groups count from the start (section Release 2.0 48-tap derivative, Spare cells).
+
+.. list-table:: Outline of release 2.0
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Cells of the first synthesis at their scan size
+     - 662,064 um2
+   * - Spare groups, 50 of 562.5 um2
+     - 28,125 um2
+   * - SRAMs
+     - 471,699 um2
+   * - Area to place
+     - 1,161,888 um2
+   * - Core at 46% and 1.6:1, rounded down to the row and site grid (332 rows, 4,183 sites)
+     - 2,007.84 x 1,254.96 um (2,519,759 um2)
+   * - Die with margins of 12.0 um and 11.34 um
+     - 2,031.84 x 1,277.64 um (2,595,960 um2), 13.0% above release 1.0
+   * - Starting utilization
+     - 0.461 (``build/t48/flow/1_floorplan.log``)
+
+The core is set in ``flow/t48_outline.tcl`` (``fixed_core``).
+At the derivative's RTL freeze the area is measured again and the outline fixed, and its die area then joins the locked limits as a goal.
+
+The six macros keep the arrangement of release 1.0, with the history banks in the same west-aligned rows against the north and south edges and their pins facing the core.
+The wider core leaves about 410 um free at the east end of each edge for the north and south pins.
+The delay line stands against the east edge with its top at 0.66 of the core height (y 718.2 to 837.0 um), and the carrier bus band keeps its centre at 0.34 of the core height (y 363.0 to 513.0 um).
+
+The echo filter box is sized from the filter's cell area at the density of the release 1.0 box, 0.386 (242,482 um2 of filter cells in 627,862 um2).
+At 48 taps it runs from the east edge west to x 539.5 um, between the band and the north capture boxes (y 528.0 to 1,132.5 um).
+Grown west in this way it would take in the twiddle table and its capture box at their 1.0 place, and since a box keeps other cells out, the solver would be pushed away from its table (design review H3).
+The table and the solver are therefore placed below the band.
+The table's centre lies at 0.5 of the bank span and 0.21 of the core height (x 602.9 to 1,019.5 um, y 215.5 to 334.2 um), with its pins facing south onto its capture box (y 185.5 to 200.5 um).
+The solver has no box, and most of its cells lie around and east of the table between y 200 and 500 um (``build/t48/flow/4_placed.def``).
+The carrier intake box runs from the west edge to x 497.3 um above the band.
+Every other box covers no macro, and the echo filter box covers the delay line alone.
+
+The floorplan check (``scripts/check_floorplan.tcl``) fails on a box that covers a macro not listed for it in the outline settings (``box_macros``), and its bad input (``tests/cases/box_over_table.tcl``) moves the twiddle table into the echo filter box.
+Run on the placed layout of the first pass with the commands of ``make t48-check-floorplan``, the check passed every box item and failed on the bad input.
+Its utilization item counts the spare cells as placed with the synthesized cells and macros when the outline plans spare groups, and reads 0.461 against 0.46.
+
+The placer arranges the filter along its data flow, from the delay line in the east to the cancelled-sample register in the west.
+Each lane's 16 window positions lie in the north-east part of the box, north of the delay line, in lane order from the east.
+The taps lie in the middle of the box, lane 2's furthest east and lane 1's furthest west, and the products and lane sums of all three lanes lie in the west part beside the estimate registers that follow the reduction.
+The lanes have no boxes of their own, and their taps, products and sums interleave.
+
+.. list-table:: Register centroids of the echo filter in the placed layout (x, y in um)
+   :header-rows: 1
+
+   * - Registers
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - Window, 16 positions
+     - 1,733, 949
+     - 1,691, 989
+     - 1,507, 1,030
+   * - Taps
+     - 1,334, 758
+     - 1,105, 690
+     - 1,499, 677
+   * - Products
+     - 950, 1,021
+     - 790, 715
+     - 881, 904
+   * - Lane sums
+     - 770, 969
+     - 747, 876
+     - 823, 946
+
+The centroids are taken from ``build/t48/flow/4_placed.def``.
+The estimate registers lie at (672, 985) and the cancelled-sample register at (568, 1,059), by the box's west edge.
+The routed length of the window-to-lane and reduction nets has not yet been measured on the derivative.
+
+The ports keep the edges of release 1.3 and the order of the interfaces along each edge, and their positions follow from the outline (:doc:`integration`, section Release 2.0 48-tap derivative).
+The grid has the same layers, widths and pitches as in release 1.0, and the floorplan check found every Metal4 supply stripe of every macro with a via to Metal5.
 
 Power
 =====
