@@ -178,4 +178,4 @@ Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the r
 
 The same reading found that the integration notes advised keeping ``base_layers`` beside ``logic``, which a metal-only change of function cannot do; the notes are corrected in release 1.3 (section Spare cells).
 
-Of the runs named for rows H1 to H5, the derivative's testbench runs, its sign-off run and the time of CI with the derivative have not been measured yet.
+Every run named for rows H1 to H5 was made: the rebuilds gave the recorded DEFs, the derivative's bench measured 48 taps and 89,920 cycles, its sign-off run ``signoff_t48`` passed, and CI with the derivative took 29 minutes 25 seconds in a clean clone of commit cbc89ab on an otherwise idle machine (``runs/t48.rst``).

@@ -495,7 +495,7 @@ Release 2.0 48-tap derivative
 ``loop_canceller_t48`` is the block at 48 taps with three lanes, with the function, ports and register rules of release 1.3 (:doc:`interface`, section Release 2.0 at 48 taps).
 It is a macro of its own on a larger outline, so a chip that takes it in place of ``loop_canceller`` needs a new floorplan around it.
 The sections above hold for it except where this section says otherwise.
-The figures below come from the first full pass of its flow in ``build/t48/flow``, and those of its hand-off views and sign-off run are still to come.
+The figures below come from the first full pass of its flow and its whole sign-off run ``signoff_t48`` (``runs/t48.rst``); its hand-off views as a release are still to come.
 
 Outline and pins
 ----------------

@@ -932,7 +932,7 @@ The plan (``build/t48/flow/spare_plan/plan.log``) gave the following.
    * - Reach bound
      - 250.0 um
 
-The reach has not yet been measured on the derivative's routed layout (``make spare-reach``).
+On the routed layout of the first pass every kind has a free spare within 250 um of every register, and the report passes; one cell, the carrier bus input buffer ``input80`` at the west edge, lies 250.0 um from an ``o21ai_1`` and 252.4 um from a ``nand3_1`` (``make spare-reach`` in ``make t48-scripts``).
 
 Scan and clocks
 ^^^^^^^^^^^^^^^
@@ -1049,7 +1049,7 @@ The spare groups are placed with the logic, so the 50 planned groups count from 
      - 0.461 (``build/t48/flow/1_floorplan.log``)
 
 The core is set in ``flow/t48_outline.tcl`` (``fixed_core``).
-At the derivative's RTL freeze the area is measured again and the outline fixed, and its die area then joins the locked limits as a goal.
+The derivative's RTL was frozen with the RTL of this synthesis (commit 43b74d8), so this outline is the fixed one, and its die area can join the locked limits as a goal.
 
 The six macros keep the arrangement of release 1.0, with the history banks in the same west-aligned rows against the north and south edges and their pins facing the core.
 The wider core leaves about 410 um free at the east end of each edge for the north and south pins.
@@ -1099,7 +1099,7 @@ The lanes have no boxes of their own, and their taps, products and sums interlea
 
 The centroids are taken from ``build/t48/flow/4_placed.def``.
 The estimate registers lie at (672, 985) and the cancelled-sample register at (568, 1,059), by the box's west edge.
-The routed length of the window-to-lane and reduction nets has not yet been measured on the derivative.
+On the routed layout the window-to-lane and reduction nets of all three lanes average 1.082 and 1.089 times their half-perimeter (``make route-ratio`` in ``make t48-scripts``).
 
 The ports keep the edges of release 1.3 and the order of the interfaces along each edge, and their positions follow from the outline (:doc:`integration`, section Release 2.0 48-tap derivative).
 The grid has the same layers, widths and pitches as in release 1.0, and the floorplan check found every Metal4 supply stripe of every macro with a via to Metal5.
