@@ -318,3 +318,66 @@ The commit is the one whose RTL and scripts the run used.
      - n/a, incremental route of 68 nets (same DEF as ``signoff_read_clear``)
      - 0
      - core 2.23, cells 1.150
+   * - synthesis at 48 taps with the 1.3 function (commit 43b74d8 sources)
+     - :doc:`t48`
+     - synthesis, 35,738 cells
+     - -2.49 (estimate by fan-out, before repair)
+     - -2,843 (estimate)
+     - n/a, no clock tree
+     - n/a, not placed
+     - n/a
+     - cells 1.047
+   * - rebuild of commit 6b2ce3e from an empty build folder (1.0 to 1.3)
+     - :doc:`t48`
+     - GDS of all four released layouts, DEFs as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+   * - derivative spare plan on the placed layout, 12 groups for reach allowed (working area)
+     - :doc:`t48`
+     - placement, FAIL (reach bound above 250 um after 12 added groups)
+     - +1.043 (placed)
+     - 0
+     - -0.344 / -0.152 (before repair)
+     - n/a
+     - n/a
+     - core 2.52
+   * - derivative spare plan, 24 groups for reach allowed (working area)
+     - :doc:`t48`
+     - placement, FAIL (reach bound 258.3 um after 24 added groups)
+     - +1.043 (placed)
+     - 0
+     - -0.344 / -0.152 (before repair)
+     - n/a
+     - n/a
+     - core 2.52
+   * - derivative first full pass, flow (working area, commit 0a4ebaa flow)
+     - :doc:`t48`
+     - GDS, 50 spare groups at placement
+     - +0.380 (flow); +1.043 placed
+     - 0
+     - +0.257 / +0.079 (flow)
+     - 197 tracks on 178 edges
+     - 0
+     - core 2.52, cells 1.299
+   * - derivative first whole sign-off run (working area, figures written to runs/signoff.csv)
+     - :doc:`t48`
+     - sign-off, PASS
+     - +0.480
+     - 0
+     - +0.252 / +0.075
+     - as the row above (same DEF)
+     - 0
+     - core 2.52, cells 1.299
+   * - ``signoff_t48``, derivative recorded, clean clone of commit 8293ff5 (frozen RTL of 43b74d8)
+     - :doc:`t48`
+     - sign-off, PASS, figures written to runs/signoff.csv; 19 scripts passed
+     - +0.480
+     - 0
+     - +0.252 / +0.075
+     - 197 tracks on 178 edges (same DEF as the first pass, aece8843)
+     - 0
+     - core 2.52, cells 1.299
