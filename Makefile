@@ -216,6 +216,31 @@ handoff-sign-fails:
 	@grep -q '^signed off: no, ' $(HANDOFF_SIGN_BAD)/views/manifest.txt
 	@sha256sum --quiet -c $(HANDOFF_SIGN_BAD)/manifest.sha256
 	@echo "handoff-sign-fails: the manifest refused the other database, as it must"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-sign-record-fails
+
+# A recording run writes its figures into the run table before the views are signed. In a clone of the
+# commit, the configuration's own rows with the run's figures must sign; a row of another configuration,
+# or an own row that the run did not measure, must be refused as an uncommitted change.
+HANDOFF_RECORD_BAD = $(SCRIPTS_BUILD)/handoff_sign_record
+handoff_sign_record = rm -rf $(HANDOFF_RECORD_BAD)/$(1) && mkdir -p $(HANDOFF_RECORD_BAD)/$(1) && \
+	cp -al $(HANDOFF) $(HANDOFF_RECORD_BAD)/$(1)/views && \
+	python3 tests/cases/signoff_record_rows.py $(HANDOFF_RECORD_BAD)/$(1)/views $(HANDOFF_RECORD_BAD)/$(1)/clone \
+		$(HANDOFF_RECORD_BAD)/$(1)/run $(notdir $(basename $(SIGNOFF_CONFIG))) $(1) && \
+	$(call handoff_sign,$(HANDOFF_RECORD_BAD)/$(1)/views,$(HANDOFF_RECORD_BAD)/$(1)/run,$(HANDOFF_RECORD_BAD)/$(1)/run/report.json) \
+		--repository $(HANDOFF_RECORD_BAD)/$(1)/clone > $(HANDOFF_RECORD_BAD)/$(1)/sign.log
+.PHONY: handoff-sign-record-fails
+handoff-sign-record-fails:
+	@test -f $(HANDOFF)/manifest.txt || { echo "handoff-sign-record-fails: no views in $(HANDOFF)"; exit 1; }
+	@$(call handoff_sign_record,own) || { cat $(HANDOFF_RECORD_BAD)/own/sign.log; \
+		echo "handoff-sign-record-fails: the run's own record was refused"; exit 1; }
+	@grep '^tree at signing: clean but for the run' $(HANDOFF_RECORD_BAD)/own/views/manifest.txt
+	@for case in other wrong; do \
+		if ($(call handoff_sign_record,$$case)); then \
+			echo "handoff-sign-record-fails: a tree with $$case rows signed the views"; exit 1; fi; \
+		grep '^FAIL handoff-sign: the views were written at [0-9a-f]* (clean), the tree is now [0-9a-f]* (uncommitted changes' \
+			$(HANDOFF_RECORD_BAD)/$$case/sign.log || exit 1; \
+	done
+	@echo "handoff-sign-record-fails: the own record signed, and another configuration's row and an unmeasured value were refused, as they must"
 
 # the stage report on open outputs, and the GDS merge without the SRAM layouts, must both fail
 check-flow-fails: $(PLACED).odb $(FINAL).odb

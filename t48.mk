@@ -13,6 +13,7 @@ T48_VARS = TOP=$(T48_TOP) TAPS=48 BUILD=$(T48_BUILD) RTL_LIST=$(T48_COPY)/rtl/fi
 	SIGNOFF_CONFIG=$(T48_CONFIG) SIGNOFF_OUT=build/signoff/$(T48_TOP) SCRIPTS_BUILD=build/scripts/t48 IR_BUILD=build/ir/t48 \
 	SCAN_REPORT=$(T48_BUILD)/3_scan.log BENCH_SRC=$(T48_COPY)/ BENCH_BUILD=$(T48_COPY)/bench \
 	HANDOFF=build/handoff_2.0 HANDOFF_RELEASE=2.0 PIN_TABLE=doc/pins_t48.rst \
+	'HANDOFF_MANIFEST_ARGS=--patch $(ECO_PATCH) --patch $(RC_PATCH) --patch $(T48_PATCH)' \
 	'PIN_TABLE_ARGS=--title "Pin table of the 48-tap derivative" --prefix t48- --shown-lef build/handoff_2.0/$(T48_TOP).lef'
 
 .PHONY: t48-synth t48-place t48-layout t48-check-floorplan t48-equivalence t48-early t48-handoff t48-signoff-run \

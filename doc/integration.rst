@@ -375,7 +375,7 @@ The manifest starts with the line ``loop_canceller hand-off views`` and holds th
    * - Field
      - Meaning
    * - ``signed off``
-     - ``yes``, or ``no`` with the reasons. ``make handoff`` writes ``no, written by make handoff outside make signoff``. Signing (``make handoff-sign``, the first step after the whole sign-off run of ``make signoff``) writes ``yes`` only when that run ended with SIGNOFF PASS and exit status 0, read this DEF, and the views, the database, the commit and a clean tree are as they were when the views were written.
+     - ``yes``, or ``no`` with the reasons. ``make handoff`` writes ``no, written by make handoff outside make signoff``. Signing (``make handoff-sign``, the first step after the whole sign-off run of ``make signoff``) writes ``yes`` only when that run ended with SIGNOFF PASS and exit status 0, read this DEF, and the views, the database, the commit and a clean tree are as they were when the views were written. A recording run (``SIGNOFF_FLAGS=--record``) writes its figures into ``runs/signoff.csv`` before the signing, so a tree whose only change is that file, in rows of the run's own configuration that hold the run's own figures, counts as clean, and the field ``tree at signing`` says so (``make handoff-sign-record-fails``).
    * - ``commit``
      - the commit at which the views were written
    * - ``tree``
@@ -386,6 +386,8 @@ The manifest starts with the line ``loop_canceller hand-off views`` and holds th
      - the DEF the views come from
    * - ``release``, ``eco``, ``eco 2``, ``configuration``
      - the release the views belong to (1.3), the patches of the functional changes with their sha256 (``eco/clip_count.patch`` of 1.1 and ``eco/read_clear.patch`` of 1.3), and the sign-off configuration that judges the layout
+   * - ``patch``, ``patch 2``, ``patch 3``
+     - for release 2.0, the three patches of the derivative's sources with their sha256, in the order applied (``eco/clip_count.patch``, ``eco/read_clear.patch``, ``eco/t48.patch``)
    * - ``base 1.2``, ``base 1.1``, ``base 1.0``
      - the released layouts that this one was made from, each DEF with its sha256
    * - ``sign-off run``, ``sign-off report``
@@ -394,6 +396,8 @@ The manifest starts with the line ``loop_canceller hand-off views`` and holds th
      - the last line of that log and the run's exit status
    * - ``run date``, ``signed``
      - the time of that log and of signing, UTC
+   * - ``tree at signing``
+     - present only when a recording run's rows were the tree's one change at signing
 
 Below the fields, the section ``database`` gives the sha256, key and path of each file of the sign-off configuration (the synthesized netlist, the final DEF and the GDS, and the released DEF that the layout started from as ``frozen.start``), and the section ``views`` the sha256 and name of each view.
 The GDS is written without time stamps, so a rebuild from the same DEF gives the same file and the manifest proves every view.

@@ -25,18 +25,47 @@ def utc(seconds):
     return datetime.datetime.fromtimestamp(seconds, datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
 
 
+REPOSITORY = "."
+RECORD = "runs/signoff.csv"
+
+
 def git(*words):
-    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout
+    return subprocess.run(["git", "-C", REPOSITORY, *words], check=True, capture_output=True, text=True).stdout
 
 
-# the commit, and 'clean' or a fingerprint of the uncommitted changes
-def tree_state():
+# True when every changed line of the run table is a row of this run's configuration that holds the
+# run's own figure, as a recording run writes them
+def own_record(name, figures):
+    changed = [line for line in git("diff", "HEAD", "-U0", "--", RECORD).splitlines()
+               if line[:1] in "+-" and not line.startswith(("+++", "---"))]
+    if not changed:
+        return False
+    for line in changed:
+        words = line[1:].split(",")
+        if len(words) != 3 or words[0] != name:
+            return False
+        if line[0] == "+":
+            try:
+                value = float(words[2])
+            except ValueError:
+                return False
+            figure = figures.get(words[1])
+            if not isinstance(figure, (int, float)) or abs(value - figure) > 1e-5 * max(abs(figure), 1e-9):
+                return False
+    return True
+
+
+# the commit, and 'clean' or a fingerprint of the uncommitted changes. A recording run writes its
+# figures into the run table before the views are signed, so those rows alone leave the tree clean.
+def tree_state(record=None):
     commit = git("rev-parse", "HEAD").strip()
     status = git("status", "--porcelain", "--untracked-files=all")
     if not status:
-        return commit, "clean"
+        return commit, "clean", None
+    if record and status.splitlines() == [f" M {RECORD}"] and own_record(*record):
+        return commit, "clean", f"{RECORD} holds the rows of {record[0]} that the run recorded"
     changes = hashlib.sha256((status + git("diff", "HEAD")).encode()).hexdigest()
-    return commit, f"uncommitted changes {changes}"
+    return commit, f"uncommitted changes {changes}", None
 
 
 def database(config):
@@ -106,7 +135,7 @@ def write(arguments):
     files = database(arguments.config)
     if arguments.source not in files.values():
         raise SystemExit(f"handoff-manifest: the views come from {arguments.source}, which {arguments.config} [files] does not name")
-    commit, tree = tree_state()
+    commit, tree, _ = tree_state()
     fields = {
         "signed off": "no, written by make handoff outside make signoff",
         "commit": commit,
@@ -116,6 +145,10 @@ def write(arguments):
     }
     if arguments.release:
         fields["release"] = arguments.release
+    for number, patch in enumerate(arguments.patch or []):
+        with open(patch, "rb") as handle:
+            key = "patch" if number == 0 else f"patch {number + 1}"
+            fields[key] = f"{patch} sha256 {hashlib.sha256(handle.read()).hexdigest()}"
     for number, eco in enumerate(arguments.eco or []):
         with open(eco, "rb") as handle:
             key = "eco" if number == 0 else f"eco {number + 1}"
@@ -148,13 +181,16 @@ def sign(arguments):
             refusals.append(f"[files] {key} = {path} is not the database recorded with the views")
         elif sha256(path) != recorded[1]:
             refusals.append(f"{path} changed since the views were written")
-    commit, tree = tree_state()
-    if (commit, tree) != (fields["commit"], fields["tree"]):
-        refusals.append(f"the views were written at {fields['commit']} ({fields['tree']}), the tree is now {commit} ({tree})")
 
     # the database that the sign-off run read
     with open(arguments.report) as handle:
         report = json.load(handle)
+
+    figures = report.get("figures")
+    record = (report.get("name"), figures) if isinstance(figures, dict) and report.get("name") else None
+    commit, tree, record_note = tree_state(record)
+    if (commit, tree) != (fields["commit"], fields["tree"]):
+        refusals.append(f"the views were written at {fields['commit']} ({fields['tree']}), the tree is now {commit} ({tree})")
     inputs = report.get("inputs")
     if not isinstance(inputs, dict):
         raise SystemExit(f"handoff-manifest: {arguments.report} has no inputs")
@@ -190,6 +226,8 @@ def sign(arguments):
         "run date": utc(os.path.getmtime(arguments.run_log)),
         "signed": utc(datetime.datetime.now().timestamp()),
     })
+    if record_note:
+        fields["tree at signing"] = f"clean but for the run's record ({record_note})"
     save(manifest, fields, database_sums, view_sums)
 
     for reason in refusals:
@@ -206,6 +244,8 @@ def main():
     parser.add_argument("--source", help="the database file that the views were written from (write)")
     parser.add_argument("--release", help="the release that the views belong to (write)")
     parser.add_argument("--eco", action="append", help="a patch that the layout carries, in the order made (write)")
+    parser.add_argument("--patch", action="append", help="a source patch that the block's copy carries, in order (write)")
+    parser.add_argument("--repository", default=".", help="the checkout whose commit and tree the manifest names")
     parser.add_argument("--base", action="append", default=[], metavar="RELEASE=DEF",
                         help="a released layout that this one was made from (write)")
     parser.add_argument("--run-log", help="log of the sign-off run (sign)")
@@ -213,8 +253,9 @@ def main():
     parser.add_argument("--report", help="report.json of the sign-off run (sign)")
     parser.add_argument("--top", default="loop_canceller", help="the block's top module")
     arguments = parser.parse_args()
-    global TOP
+    global TOP, REPOSITORY
     TOP = arguments.top
+    REPOSITORY = arguments.repository
     if arguments.action == "write":
         if not arguments.source:
             parser.error("write needs --source")
