@@ -122,7 +122,7 @@ SPARES ?=
 HANDOFF_SOURCE = $(SIGNED).def
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_MANIFEST_ARGS ?=
-handoff_run = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_SOURCE) FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) $(1) $(call layout_run,$(2)) \
+handoff_run = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_SOURCE) FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_SDC_DIR=$(SDC_DIR) $(1) $(call layout_run,$(2)) \
 	> $(HANDOFF_WORK)/$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(3).log; exit 1; }
 handoff: $(SIGNED).gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_antenna.tcl scripts/handoff_manifest.py
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)

@@ -13,8 +13,8 @@ $(IR_SIGNOFF)/report.json: $(SIGNED).odb
 	signoff run $(SIGNOFF_CONFIG) --only power --out $(IR_SIGNOFF) -j $(LAYOUT_THREADS) > $(IR_BUILD)/signoff_power.log 2>&1 \
 		|| (tail -n 10 $(IR_BUILD)/signoff_power.log; false)
 
-$(IR_POWER): $(IR_SIGNOFF)/report.json scripts/ir_power.tcl constraints/func.sdc
-	IR_DEF=$(SIGNED).def IR_SPEF=$(SIGNED).spef IR_SDC=constraints/func.sdc \
+$(IR_POWER): $(IR_SIGNOFF)/report.json scripts/ir_power.tcl $(FLOW_SDC)
+	IR_DEF=$(SIGNED).def IR_SPEF=$(SIGNED).spef IR_SDC=$(FLOW_SDC) \
 		IR_ACTIVITY=$(IR_SIGNOFF)/activity/activity.tcl IR_SIGNOFF_REPORT=$(IR_SIGNOFF)/report.json IR_OUTPUT=$@ \
 		openroad -exit -no_splash -threads 1 scripts/ir_power.tcl > $(IR_BUILD)/power.log 2>&1 \
 		|| (grep -v '^\[INFO' $(IR_BUILD)/power.log | tail -n 10; false)

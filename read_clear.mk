@@ -221,23 +221,27 @@ rc-patch-fails: $(SPARE_SIGNED).v $(RC_NETLIST) tests/cases/read_clear_netlist_f
 	@test ! -f $(RC_PATCH_BAD)/out/patched.v -a ! -f $(RC_PATCH_BAD)/out/connections.tsv
 	@echo "rc-patch-fails: the patch script failed on a net above the fanout limit, as it must"
 
-# Short core resets across view reads, at the end of reset_core, on the 1.3 bench and RTL: the run must pass
-# there, and fail on the 1.3 RTL with the held fields kept through a core reset, which stands for a register
-# file that captures a withdrawn view read before the clear of its fields reaches it. The 2.0 copy's bench
+# Short core resets across view reads and TWIDDLE writes, at the end of reset_core, on the 1.3 bench and RTL: the
+# run must pass there, and fail on the 1.3 RTL with the held fields kept through a core reset, which stands for a
+# register file that captures a withdrawn request before the clear of its fields reaches it. The 2.0 copy's bench
 # holds the same test, but instantiates the 48-tap top, so the bench part is applied here on its own.
 RV_BENCH_PATCH := tests/cases/reset_view_bench.patch
+RR_BENCH_PATCH := tests/cases/reset_request_bench.patch
 RV_KEEP_PATCH := tests/cases/reset_view_keep_fields.patch
 RV_BAD := build/eco/reset_view_fails
 .PHONY: bench-reset-view-fails
-bench-reset-view-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RV_KEEP_PATCH)
+bench-reset-view-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RR_BENCH_PATCH) $(RV_KEEP_PATCH)
 	rm -rf $(RV_BAD) && mkdir -p $(RV_BAD)/rtl_1.3 $(RV_BAD)/keep_fields
 	cp -r $(RC_COPY)/tb $(RV_BAD)/tb
 	patch -s -p1 -d $(RV_BAD) < $(RV_BENCH_PATCH)
+	patch -s -p1 -d $(RV_BAD) < $(RR_BENCH_PATCH)
 	$(MAKE) --no-print-directory -f tb.mk BENCH_SRC=$(RV_BAD)/ BENCH_LIST=$(RC_COPY)/rtl/files.f \
 		BENCH_BUILD=$(RV_BAD)/rtl_1.3 BENCH_OPTIONS='$(BENCH_QUICK)' $(RV_BAD)/rtl_1.3/obj/tb_sim
 	@if ! $(RV_BAD)/rtl_1.3/obj/tb_sim +test=reset_core +period_ns=$(BENCH_PERIOD_NS) > $(RV_BAD)/rtl_1.3/reset_core.log 2>&1; then \
 		grep -m 5 '^ERROR' $(RV_BAD)/rtl_1.3/reset_core.log; echo "bench-reset-view-fails: reset_core failed on the 1.3 RTL"; exit 1; fi
-	@grep '^short core resets across view reads: 672 reads, 564 refused, 294 ' $(RV_BAD)/rtl_1.3/reset_core.log
+	@grep '^short core resets across view reads and TWIDDLE writes: 1008 accesses, 846 refused, 666 raised the request, 600 with it high ' \
+		$(RV_BAD)/rtl_1.3/reset_core.log
+	@grep '^request monitor: not compiled into this bench' $(RV_BAD)/rtl_1.3/reset_core.log
 	cp -r $(RC_COPY)/rtl $(RV_BAD)/keep_fields/rtl
 	patch -s -p1 -d $(RV_BAD)/keep_fields < $(RV_KEEP_PATCH)
 	sed 's#^$(RC_COPY)/rtl/#$(RV_BAD)/keep_fields/rtl/#' $(RC_COPY)/rtl/files.f > $(RV_BAD)/keep_fields/files.f
@@ -251,3 +255,39 @@ bench-reset-view-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RV_KEEP_PATCH)
 		$(RV_BAD)/keep_fields/reset_core.log
 	@grep -m 1 'ERRORS_RC read after the ERRORS_RC read' $(RV_BAD)/keep_fields/reset_core.log
 	@echo "bench-reset-view-fails: reset_core passed on the 1.3 RTL and failed with the held fields kept through a core reset, as it must"
+
+# The request monitor of reset_core, whose probes inside the design are bound from the bench's
+# tb_request_probe.sv, a file that sign-off's bench leaves out. reset_core must fail on the 1.3 RTL, with the
+# monitor's errors alone, and pass on the 2.0 copy. The copy is a prerequisite in t48_copy.mk, which make
+# reads after this file.
+RR_BUILD := build/reset_request
+RR_T48 = $(T48_COPY)
+.PHONY: bench-reset-request-fails
+bench-reset-request-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RR_BENCH_PATCH)
+	rm -rf $(RR_BUILD)/rtl_1.3 $(RR_BUILD)/rtl_2.0 && mkdir -p $(RR_BUILD)/rtl_1.3 $(RR_BUILD)/rtl_2.0
+	cp -r $(RC_COPY)/tb $(RR_BUILD)/rtl_1.3/tb
+	patch -s -p1 -d $(RR_BUILD)/rtl_1.3 < $(RV_BENCH_PATCH)
+	patch -s -p1 -d $(RR_BUILD)/rtl_1.3 < $(RR_BENCH_PATCH)
+	$(MAKE) --no-print-directory -f tb.mk BENCH_SRC=$(RR_BUILD)/rtl_1.3/ BENCH_LIST=$(RC_COPY)/rtl/files.f \
+		BENCH_BUILD=$(RR_BUILD)/rtl_1.3 BENCH_OPTIONS='$(BENCH_QUICK) $(RR_BUILD)/rtl_1.3/tb/tb_request_probe.sv' \
+		$(RR_BUILD)/rtl_1.3/obj/tb_sim
+	@log=$(RR_BUILD)/rtl_1.3/reset_core.log; \
+	if $(RR_BUILD)/rtl_1.3/obj/tb_sim +test=reset_core +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; then \
+		echo "bench-reset-request-fails: reset_core passed on the 1.3 RTL"; exit 1; fi; \
+	grep -m 1 '^ERROR core [0-9]* ([0-9.]* ns): the core performed a request raised [0-9.]* ns before its release' $$log || exit 1; \
+	grep '^short core resets across' $$log || exit 1; \
+	grep '^request monitor: [0-9]* requests high at a core release in the run, [1-9][0-9]* performed after rising' $$log || exit 1; \
+	late=$$(sed -n 's/^request monitor: .*, \([0-9]*\) performed after rising before the release, \([0-9]*\) performed after their withdrawal$$/\1 + \2/p' $$log); \
+	total=$$(sed -n 's/^\([0-9]*\) errors, .*/\1/p' $$log); \
+	if [ -z "$$late" ] || [ -z "$$total" ] || [ $$(( $$late )) -ne $$total ]; then \
+		echo "bench-reset-request-fails: $$total errors on the 1.3 RTL, of which $$late from the request monitor"; exit 1; fi
+	$(MAKE) --no-print-directory -f tb.mk BENCH_SRC=$(RR_T48)/ BENCH_LIST=$(RR_T48)/rtl/files.f \
+		BENCH_BUILD=$(RR_BUILD)/rtl_2.0 BENCH_OPTIONS='$(BENCH_QUICK) $(RR_T48)/tb/tb_request_probe.sv' \
+		$(RR_BUILD)/rtl_2.0/obj/tb_sim
+	@log=$(RR_BUILD)/rtl_2.0/reset_core.log; \
+	if ! $(RR_BUILD)/rtl_2.0/obj/tb_sim +test=reset_core +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+			|| [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+		grep -m 5 '^ERROR' $$log; echo "bench-reset-request-fails: reset_core failed on the 2.0 RTL"; exit 1; fi; \
+	grep '^short core resets across' $$log || exit 1; \
+	grep '^request monitor: [0-9]* requests high at a core release in the run, 0 performed after rising before the release, 0 performed after their withdrawal$$' $$log || exit 1
+	@echo "bench-reset-request-fails: reset_core failed on the 1.3 RTL on the request monitor alone and passed on the 2.0 RTL, as it must"

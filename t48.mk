@@ -65,3 +65,13 @@ t48-scripts:
 t48-signoff: t48-layout
 	$(SUBMAKE) t48-handoff t48-signoff-run
 	$(SUBMAKE) t48-scripts
+
+# delays behind the core-reset rule on the final layout: request, withdrawal and held fields into core_clk
+T48_RESET_PATHS := build/scripts/t48/reset_paths
+.PHONY: t48-reset-paths
+t48-reset-paths: $(T48_COPY)/COPY.txt
+	@rm -rf $(T48_RESET_PATHS) && mkdir -p $(T48_RESET_PATHS)
+	@FLOW_BUILD=$(T48_RESET_PATHS) FLOW_TOP=$(T48_TOP) FLOW_SDC=$(T48_COPY)/constraints/func.sdc FLOW_INPUT_DB=$(T48_FINAL).odb \
+		PATHS_PARASITICS=$(T48_FINAL) PATHS_REPORT=$(T48_RESET_PATHS)/report.txt FLOW_OUTLINE=flow/t48_outline.tcl \
+		$(call layout_run,scripts/reset_paths.tcl) > $(T48_RESET_PATHS)/run.log 2>&1 || { tail -5 $(T48_RESET_PATHS)/run.log; exit 1; }
+	@cat $(T48_RESET_PATHS)/report.txt

@@ -41,6 +41,9 @@ t48-cases-fails: $(T48_COPY)/COPY.txt
 t48-bench: $(T48_COPY)/COPY.txt
 	$(MAKE) --no-print-directory -f tb.mk bench BENCH_SRC=$(T48_COPY)/ BENCH_BUILD=$(T48_COPY)/bench
 
+# the request monitor's target in read_clear.mk runs the copy's bench too
+bench-reset-request-fails: $(T48_COPY)/COPY.txt
+
 # a 2.0 copy whose file list names the checkout's register_file.sv, and one that names the 1.3 copy's, must
 # each fail the copy's check
 T48_COPY_BAD := $(T48_ROOT)/copy_fails

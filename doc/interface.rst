@@ -233,6 +233,9 @@ An access that is under way when ``hreset_n`` falls reaches the core whole or no
 Both resets must be held low for at least four cycles of their own clock.
 A read of ``CLIP_COUNT_RC`` or ``ERRORS_RC`` across either reset is given cycle by cycle in section Read-and-clear views.
 
+In release 2.0 the flag follows the core's released reset, so it clears two ``hclk`` edges after the core leaves reset, which is itself two ``core_clk`` edges after ``core_rst_n`` rises.
+The core performs no access after a core reset until it has seen the slave withdraw the requests of that reset, so ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises (:doc:`specification`, section Release 2.0 core reset across a refused access).
+
 Register map
 ============
 
@@ -496,7 +499,8 @@ Where requests meet
 Release 2.0 at 48 taps
 ======================
 
-``loop_canceller_t48`` has the ports, budgets, responses, crossing, resets, register map and rules of release 1.3, with TAPS = 48.
+``loop_canceller_t48`` has the ports, budgets, responses, crossing, register map and rules of release 1.3, with TAPS = 48.
+Its resets differ in one respect: the slave follows the core's released reset and the core waits for the slave's withdrawal after a core reset, which needs ``hclk`` running through a core reset (section Resets).
 Only the registers below follow the tap count.
 
 .. list-table::

@@ -509,6 +509,9 @@ The response is lost for every fall in a cycle that ends at or before the first 
 Both resets must be held for at least four cycles of their own clock.
 ``test_mode`` bypasses the reset synchronizer, so that ``core_rst_n`` drives the reset of every core flop directly in test.
 
+In release 2.0 the AHB slave follows the core's released reset instead of ``core_rst_n``, and after a core reset the core performs no access until it has seen the slave withdraw the requests that the reset refused (section Release 2.0 core reset across a refused access).
+``hclk`` must then run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises, since a core reset that the slave does not see leaves every later access waiting until the next core reset.
+
 Pass-through
 ============
 
@@ -791,6 +794,30 @@ The whole sign-off run ``signoff_t48`` of the first pass measured 89,920 cycles,
 In the workload the full tap readback starts 300 cycles after the first solve's last update, and the second symbol's last pilot comes 800 cycles after that.
 Both follow from the solve's end, so the 48 queued tap reads never hold the bus while the status poll waits for that end (design review H2).
 The case generator stops when the first solve ends less than 64 cycles before the readback.
+
+Core reset across a refused access
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.3 the slave learns of a core reset through two ``hclk`` flops on ``core_rst_n``, while the core leaves reset two ``core_clk`` edges after ``core_rst_n`` rises.
+A core reset of the minimum four cycles can therefore release the core before the slave has withdrawn a request that the reset refused.
+The core then performs that request while the slave clears its held fields, and a refused read of ``ERRORS_RC`` can restart the count although the bus got ERROR.
+The testbench's sweep of short core resets has the 1.3 RTL perform 294 of its requests after the core's release at zero delay (as reads of word 0), and the timing query on the first pass's layout puts the corruption of ``ERRORS`` within reach once the core's capture comes less than about 3.9 ns after the withdrawal (``runs/t48.rst``).
+The fault lies in the protocol, so ``eco/t48.patch`` mends it in the derivative's RTL after its freeze, and the 32-tap releases keep the case listed.
+
+Two changes close it.
+The slave's core-in-reset flag is taken from the core's released reset (``u_reset_sync``) instead of ``core_rst_n``, and in the same register stage that clears the request the slave raises ``core_reset_withdrawn`` for as long as the flag is set.
+The register file passes ``core_reset_withdrawn`` through a two-flop synchronizer and one more flop, and performs no access after a core reset until that flop has been high once.
+The argument needs no delay from a layout, only the bound of one ``core_clk`` period (7.5 ns) on every crossing path and the depth of the synchronizers.
+
+* The released reset is low from the fall of ``core_rst_n`` until the core leaves reset at R, at least four ``core_clk`` cycles plus the synchronizer's two (37.5 ns), which is longer than one ``hclk`` cycle (20 ns), so at least one ``hclk`` edge samples it low with margin and the flag is set.
+* The flag stays set until at least two ``hclk`` edges after R, and a request is raised no earlier than three ``hclk`` edges after the slave has seen the flag clear, so no request is raised between the setting of the flag and R.
+* A request raised before the flag was set is cleared at the edge that raises ``core_reset_withdrawn``. Both leave flops of the same ``hclk`` edge, so the request synchronizer shows the withdrawal no later than one ``core_clk`` edge after the other synchronizer shows ``core_reset_withdrawn``, and the extra flop covers that edge.
+* Every request that the core performs after a core reset was therefore raised after the flag cleared, which is after the core's release.
+
+The slave's flag now clears two ``hclk`` edges after the core's release instead of two after ``core_rst_n`` rises, which is at most two ``core_clk`` cycles later, and an access that arrives meanwhile ends with ERROR as before.
+In normal operation the core is ready to perform long before the slave can raise its first request, because it sees ``core_reset_withdrawn`` within four ``core_clk`` edges of its release while the slave needs at least five ``hclk`` edges.
+The rule costs one condition on integration: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises (section Resets).
+``reset_core`` in the derivative's testbench asserts that no request raised before the core's release is performed, across short core resets over refused reads and writes (design review H6).
 
 Size
 ^^^^

@@ -14,7 +14,7 @@ read_spef -corner slow $views/${design_top}_slow.spef
 read_spef -corner fast $views/${design_top}_fast.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [file join $::env(FLOW_SDC_DIR) $mode.sdc]
 write_sdc $::env(FLOW_OUTPUT)
 
 # With both corners loaded the driving cell names the slow library, which a fast session lacks, so the

@@ -10,7 +10,7 @@ foreach lef $lef_files { read_lef $lef }
 read_def $::env(PATHS_DEF)
 read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [file join [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "constraints"}] $mode.sdc]
 
 # clock arrival at a register or macro, from whichever of its clock pins the tree reaches
 proc clock_latency {pin} {

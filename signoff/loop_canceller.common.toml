@@ -1,5 +1,5 @@
-# Sign-off settings that release 1.0 and the clip_count ECO share; each configuration names its own
-# design file, layout files and goals.
+# Sign-off settings that every release shares; each configuration names its own design file, layout
+# files and goals, and the 32-tap releases include loop_canceller.t32.toml besides.
 
 # ports that the locked limits leave open, and every port's driver and load
 [[timing.port]]
@@ -13,14 +13,6 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -47,13 +39,6 @@ from = ["core_rst_n"]
 to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through u_reset_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_ahb_slave.u_core_reset_sync.first_stage"]
-modes = ["func"]
-reason = "core reset seen on the AHB side through two hclk flops"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-include = ["signoff/loop_canceller.limits.toml", "signoff/loop_canceller.common.toml"]
+include = ["signoff/loop_canceller.limits.toml", "signoff/loop_canceller.common.toml", "signoff/loop_canceller.t32.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Release 1.1: the clip_count ECO on the signed 1.0 layout, judged with the same locked limits
-include = ["signoff/loop_canceller.limits.toml", "signoff/loop_canceller.common.toml"]
+include = ["signoff/loop_canceller.limits.toml", "signoff/loop_canceller.common.toml", "signoff/loop_canceller.t32.toml"]
 design = "build/eco/clip_count/design.json"
 
 [files]

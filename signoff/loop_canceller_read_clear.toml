@@ -1,6 +1,6 @@
 # Release 1.3: the read-and-clear views, a metal-only change of the signed 1.2 spare layout, judged with the
 # same locked limits
-include = ["signoff/loop_canceller.limits.toml", "signoff/loop_canceller.common.toml"]
+include = ["signoff/loop_canceller.limits.toml", "signoff/loop_canceller.common.toml", "signoff/loop_canceller.t32.toml"]
 design = "build/eco/read_clear/design.json"
 
 [files]
