@@ -23,6 +23,9 @@ proc join_boxes {} {
         set changed 0
         foreach inst [$block getInsts] {
             if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            # where the outline asks for it, the synthesized cells of units without a box stay where the
+            # placer put them, because joined to a box they pile up along its edge
+            if {[info exists ::box_join_added_only] && [regexp {^u_\w+\.} [$inst getName]]} continue
             set votes {}
             set loads 0
             foreach iterm [$inst getITerms] {

@@ -188,7 +188,14 @@ proc uncaptured {cells} {
 set intake [uncaptured [cells_of {^u_(tmcc_decoder|pilot_extractor)\.}]]
 set intake_low [expr {$band_high + $macro_halo}]
 set intake_width [expr {$site_width * ceil([total_area $intake] / ($intake_density * ($inner_high - $intake_low)) / $site_width)}]
-region_for carrier_intake $intake [list $core_lx $intake_low [expr {$core_lx + $intake_width}] $inner_high]
+
+# rows left free between the boxes and the north capture boxes take the repeaters of the north banks'
+# nets, which no box admits and which would otherwise crowd the ends of the bank row
+set box_high $inner_high
+if {[info exists north_channel]} {
+    set box_high [snap_y [expr {$inner_high - $capture_depth - $north_channel}]]
+}
+region_for carrier_intake $intake [list $core_lx $intake_low [expr {$core_lx + $intake_width}] $box_high]
 
 # echo filter north of the band, so that its lanes and reduction never lie under the bus
 set echo_filter [uncaptured [cells_of {^u_echo_filter\.}]]
@@ -197,7 +204,7 @@ if {[info exists echo_filter_density]} {
 } else {
     set echo_filter_x [expr {$core_lx + $echo_filter_x_share * $core_width}]
 }
-region_for echo_filter $echo_filter [list $echo_filter_x $intake_low $core_ux $inner_high]
+region_for echo_filter $echo_filter [list $echo_filter_x $intake_low $core_ux $box_high]
 
 # carrier bus: the stage fed by the ports at the west edge, the stage driving ports at the east edge
 set west_stage {}

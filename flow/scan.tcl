@@ -81,6 +81,13 @@ foreach inst $flops {
     set next [[lindex $loads 0] getInst]
     if {[[[lindex $loads 0] getMTerm] getName] ne "D" || ![dict exists $domain $next]} continue
     if {[dict get $domain $next] ne [dict get $domain $inst] || [dict exists $predecessor $next]} continue
+    # a pair further apart than the outline allows (the pass-through bus stages at opposite edges) is
+    # stitched with its neighbours instead, since each such pair would send the chain back across the block
+    if {[info exists scan_pair_reach]} {
+        set here [$inst getBBox]
+        set there [$next getBBox]
+        if {(abs([$here xMin] - [$there xMin]) + abs([$here yMin] - [$there yMin])) / double($dbu) > $scan_pair_reach} continue
+    }
     dict set successor $inst $next
     dict set predecessor $next $inst
 }
