@@ -157,7 +157,7 @@ clock-report:
 	for corner in slow fast; do \
 		log=$(CLOCK_REPORT)/$$corner.log; \
 		CLOCK_BUILD=$(CLOCK_REPORT) CLOCK_CORNER=$$corner FLOW_INPUT_DB=$(CLOCK_DB) \
-			FLOW_SDC=constraints/func.sdc $(call layout_run,scripts/clock_report.tcl) > $$log 2>&1 || failed=1; \
+			FLOW_SDC=$(FLOW_SDC) $(call layout_run,scripts/clock_report.tcl) > $$log 2>&1 || failed=1; \
 		grep -q "^$$corner: utilization" $$log || { tail -n 5 $$log; failed=1; }; \
 	done; \
 	cd $(CLOCK_REPORT); \
@@ -278,7 +278,7 @@ signoff-scripts:
 	test $$failed -eq 0
 
 # the checks of every landing. The function checks run on the 1.0 sources and on the 2.0 copy, side by side,
-# and the two placements likewise. The 1.3 copy, which holds the 1.1 change too, is frozen: its function checks
+# and the two placements, the model tests and the benches of the bad inputs likewise. The 1.3 copy, which holds the 1.1 change too, is frozen: its function checks
 # and model tests, and those of the 1.1 copy, gave way to keep the run within 30 minutes and run by
 # rc-function-checks; make signoff still signs every released layout with its whole run.
 CI_BUILD := $(SCRIPTS_BUILD)/ci
@@ -308,8 +308,7 @@ ci:
 		signoff run $(T48_CONFIG) --early $(T48_BUILD)/4_placed.def --out build/signoff/t48_early,early); \
 	step check-floorplan $(SUBMAKE) check-floorplan check-floorplan-fails; \
 	step t48-check-floorplan $(SUBMAKE) t48-check-floorplan; \
-	step model-test $(MAKE) --no-print-directory -f model.mk model-test; \
-	step t48-model-test $(SUBMAKE) t48-model-test; \
+	step model-tests $(call side_by_side,$(MAKE) --no-print-directory -f model.mk model-test,$(SUBMAKE) t48-model-test,model); \
 	step t48-cases-fails $(SUBMAKE) t48-cases-fails; \
 	step scan-shift $(SUBMAKE) scan-shift; \
 	step scan-shift-fails $(SUBMAKE) scan-shift-fails; \
@@ -321,8 +320,7 @@ ci:
 	step eco-copy-fails $(SUBMAKE) eco-copy-fails; \
 	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
 	step t48-copy-fails $(SUBMAKE) t48-copy-fails; \
-	step bench-rc-fails $(SUBMAKE) bench-rc-fails; \
-	step bench-reset-view-fails $(SUBMAKE) bench-reset-view-fails; \
+	step bench-fails $(call side_by_side,$(SUBMAKE) bench-rc-fails,$(SUBMAKE) bench-reset-view-fails bench-reset-request-fails,bench); \
 	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
 	step spare-list-fails $(SUBMAKE) spare-list-fails; \
 	step spare-state-fails $(SUBMAKE) spare-state-fails; \
