@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
-Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout), and rows H1 to H5 from the reading of the release 2.0 plan (the 48-tap derivative on an outline of its own).
+Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout), rows H1 to H5 from the reading of the release 2.0 plan (the 48-tap derivative on an outline of its own), and rows H6 and H7 from the reading of its first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,18 @@ Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the r
      - medium
      - The frozen 1.3 copy's function checks and model tests leave CI for a target of their own (``make rc-function-checks``), and CI runs the function checks, placements, equivalence jobs and early runs of release 1.0 and of the derivative side by side.
      - CI's measured time, recorded in the README against 30 minutes
+   * - H6
+     - A core reset of the minimum four cycles can release the core while the AHB slave, which sees the reset through two ``hclk`` flops on ``core_rst_n``, is still withdrawing a request that the reset refused. The core performs the request while its held fields change, so a refused read of ``ERRORS_RC`` can restart the count although the bus got ERROR. The 1.3 RTL performs such requests at zero delay, and the first pass's timing query on the layout put a corrupted count within reach.
+     - high
+     - In the derivative's RTL the slave follows the core's released reset, raises ``core_reset_withdrawn`` in the edge that clears the request, and the register file performs nothing after a core reset until it has seen that flag through a synchronizer and one more flop (specification, section Release 2.0 core reset across a refused access). ``hclk`` must run through a core reset. The 32-tap releases keep the case listed.
+     - ``make bench-reset-request-fails``: ``reset_core`` with the request monitor fails on the 1.3 RTL (441 performs of a request raised before the core's release or already withdrawn) and passes on the derivative, over 1,008 short core resets across view reads and refused ``TWIDDLE`` writes; the timing query ``make t48-reset-paths`` on the derivative's final layout
+   * - H7
+     - The derivative's first pass left 197 tracks of global-route overflow on 178 edges, against 14 in release 1.0, and relied on detailed routing to clear it.
+     - medium
+     - Each cluster was traced to its cause on the congestion map and fixed in the derivative's outline settings (section Release 2.0 48-tap derivative, Floorplan): tie cells and repeaters of the north banks' nets crowded into the north-east corner, the tap registers piled against the filter box's bottom edge with the solver's cells joined to the box, and the scan chain crossed the carrier bus band once per bus bit.
+     - global routing of the derivative's final layout (``build/t48/flow/6_route.log``) and the congestion picture ``runs/t48_congestion.png``
 
 The same reading found that the integration notes advised keeping ``base_layers`` beside ``logic``, which a metal-only change of function cannot do; the notes are corrected in release 1.3 (section Spare cells).
 
 Every run named for rows H1 to H5 was made: the rebuilds gave the recorded DEFs, the derivative's bench measured 48 taps and 89,920 cycles, its sign-off run ``signoff_t48`` passed, and CI with the derivative took 29 minutes 25 seconds in a clean clone of commit cbc89ab on an otherwise idle machine (``runs/t48.rst``).
+The runs named for rows H6 and H7 were made for the closure: ``make bench-reset-request-fails`` failed the 1.3 RTL and passed the derivative, ``make t48-reset-paths`` timed the crossings on the closure layout, whose global route ended with no overflow, and its recording run ``signoff_t48`` on commit 453647d passed (``runs/t48.rst``).

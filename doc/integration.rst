@@ -499,7 +499,49 @@ Release 2.0 48-tap derivative
 ``loop_canceller_t48`` is the block at 48 taps with three lanes, with the function, ports and register rules of release 1.3 (:doc:`interface`, section Release 2.0 at 48 taps).
 It is a macro of its own on a larger outline, so a chip that takes it in place of ``loop_canceller`` needs a new floorplan around it.
 The sections above hold for it except where this section says otherwise.
-The figures below come from the first full pass of its flow and its whole sign-off run ``signoff_t48`` (``runs/t48.rst``); its hand-off views as a release are still to come.
+The figures below come from the closure layout and its whole sign-off run ``signoff_t48`` (``runs/t48.rst``).
+
+Choosing between the macros
+---------------------------
+
+A 48-tap filter covers echoes at delays D to D + 47 samples from the loop delay D, against D to D + 31 at 32 taps, so a repeater whose coupling path spreads over more than 32 samples needs the derivative.
+Otherwise the 32-tap macro is smaller and draws less power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 ``loop_canceller``
+     - Release 2.0 ``loop_canceller_t48``
+   * - Taps, lanes, echo span
+     - 32, two, D to D + 31
+     - 48, three, D to D + 47
+   * - Die
+     - 1,910.88 x 1,202.04 um (2.297 mm2)
+     - 2,031.84 x 1,277.64 um (2.596 mm2)
+   * - Synthesized cells, registers
+     - 30,234 (the 1.3 copy's synthesis), 5,038 in the layout
+     - 35,839, 5,967
+   * - Power in the workload at 133.33 MHz, slow corner
+     - 44.0 mW
+     - 51.5 mW
+   * - Tap update after the last carrier, limit
+     - at most 59,931 cycles, 61,904
+     - at most 89,883 cycles, 91,856
+   * - ``CONFIG``, tap words
+     - 0x0000_0220, 0x800 to 0x87C
+     - 0x0000_0330, 0x800 to 0x8BC
+   * - Core reset
+     - ``hclk`` may stop during a core reset
+     - ``hclk`` must run through a core reset and four cycles after it
+   * - Scan chains (core, ``hclk``)
+     - eight of 614 to 621 flops, one of 100
+     - eight of 733 or 734 flops, one of 101
+   * - Ports, edges, SRAMs, grid, clocks, modes
+     - the same in both
+     - the same in both
+
+The power is sign-off's figure for the testbench's workload (run ``signoff_read_clear`` and ``signoff_t48``).
 
 Outline and pins
 ----------------
@@ -584,9 +626,9 @@ Memories and test
 The macros, their words and their tied pins are those of section Memories.
 
 The nine chains keep their ports and clocks.
-Chains 0, 1, 2, 4, 5 and 6 hold 733 flops, chains 3 and 7 hold 732, and the ``hclk`` chain 8 holds 100, which is 5,962 flops in all (``build/t48/flow/3_scan.log``).
-The netlist also holds 100 spare scan flops, which are on no chain and have their clocks tied low.
-The scan shift through the nine chains passed on the final netlist of the first pass (``make t48-scripts``, ``runs/t48.rst``).
+Chains 0 and 4 hold 734 flops, chains 1, 2, 3, 5, 6 and 7 hold 733, and the ``hclk`` chain 8 holds 101, which is 5,967 flops in all (``build/t48/flow/3_scan.log``).
+The netlist also holds 86 spare scan flops, which are on no chain and have their clocks tied low.
+The scan shift through the nine chains passed on the hand-off netlist (``make t48-scripts``, ``runs/t48.rst``).
 
 Power
 -----
@@ -594,7 +636,17 @@ Power
 The chip's straps follow the rule of section Power.
 At a pitch of 150 um per net at least eight straps per net cross the 1,277.64 um height, since 1,277.64 / 150 = 8.5 gives eight or nine by the offset of the straps, which is the count over release 1.3 too.
 Across the 2,031.84 um width a 10 um strap has 0.0145 x 2,031.84 / 10 = 2.95 ohm, against 2.77 ohm over release 1.3.
-The third lane adds switching in the workload, so the drop at the straps was solved again on the derivative's layout: fed only at the strap crossings, the first pass drops 2.34 mV (0.195%) on VDD and 2.94 mV (0.245%) on VSS at 57.7 mW, within the block's share of 0.5% per rail (``make ir-straps`` in ``make t48-scripts``, ``runs/t48.rst``).
+The third lane adds switching in the workload, so the drop at the straps was solved again on the derivative's layout: fed only at the strap crossings, the closure layout drops 2.50 mV (0.209%) on VDD and 3.17 mV (0.264%) on VSS at 52.0 mW, within the block's share of 0.5% per rail (``make ir-straps`` in ``make t48-scripts``, ``runs/t48.rst``).
+
+Core reset
+----------
+
+The derivative's AHB slave follows the core's released reset instead of ``core_rst_n``, and after a core reset the core performs no access until it has seen the slave withdraw every request of that reset (:doc:`specification`, section Release 2.0 core reset across a refused access).
+A refused access therefore never reaches the core, whatever the phase of the two clocks, and a read of ``ERRORS_RC`` or ``CLIP_COUNT_RC`` that got ERROR restarts nothing.
+The rule asks one thing of the chip: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises, as it does in a chip that keeps its bus clock running.
+A core reset that the slave does not see leaves every later access waiting, until a core reset that it sees.
+``core_rst_n`` must still be held low for four ``core_clk`` cycles, and the AHB side ends accesses with ERROR until two ``hclk`` edges after the core has left reset, which is at most two ``core_clk`` cycles later than in release 1.3.
+The 32-tap macro keeps the rule of release 1.3, and its case of a short core reset across a refused access stays listed (``runs/t48.rst``).
 
 Software
 --------
@@ -608,4 +660,5 @@ Hand-off views
 ``make signoff`` writes the derivative's views into ``build/handoff_2.0``, apart from the views of releases 1.0 to 1.3, and every file is named after the macro.
 The set holds ``loop_canceller_t48.gds``, ``loop_canceller_t48.lef``, ``loop_canceller_t48.v``, ``loop_canceller_t48_slow.spef``, ``loop_canceller_t48_fast.spef``, ``loop_canceller_t48_slow.lib`` and ``loop_canceller_t48_fast.lib`` (libraries ``loop_canceller_t48_slow`` and ``loop_canceller_t48_fast``), ``loop_canceller_t48_func.sdc``, ``loop_canceller_t48_shift.sdc``, the spare list ``loop_canceller_t48_spares.tsv`` and a manifest of its own, whose first line is ``loop_canceller_t48 hand-off views`` and whose release is 2.0.
 There is no mask change list, since no change has been made on the derivative's layout.
-The views, the clock arrivals that the hand-off SDC refers its budgets to, and the hand-off timing against sign-off come with the derivative's sign-off run.
+The manifest names release 2.0, the three patches of the derivative's sources (``eco/clip_count.patch``, ``eco/read_clear.patch`` and ``eco/t48.patch``) and the commit, and is signed with the verdict of the whole sign-off run that read the same DEF (``runs/t48.rst``).
+The hand-off timing against sign-off (``make handoff-timing`` in ``make t48-scripts``) stays within 2% of the period.

@@ -817,7 +817,7 @@ The argument needs no delay from a layout, only the bound of one ``core_clk`` pe
 The slave's flag now clears two ``hclk`` edges after the core's release instead of two after ``core_rst_n`` rises, which is at most two ``core_clk`` cycles later, and an access that arrives meanwhile ends with ERROR as before.
 In normal operation the core is ready to perform long before the slave can raise its first request, because it sees ``core_reset_withdrawn`` within four ``core_clk`` edges of its release while the slave needs at least five ``hclk`` edges.
 The rule costs one condition on integration: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises (section Resets).
-``reset_core`` in the derivative's testbench asserts that no request raised before the core's release is performed, across short core resets over refused reads and writes (design review H6).
+In ``reset_core`` the derivative's testbench sweeps short core resets across refused view reads and ``TWIDDLE`` writes, and its request monitor (``tb/tb_request_probe.sv``, compiled by ``make bench-reset-request-fails`` and not by sign-off's bench, whose gate-level runs have no such names) asserts that no request raised before the core's release, or already withdrawn, is performed (design review H6).
 
 Size
 ^^^^
@@ -848,6 +848,7 @@ The 1.3 copy at 32 taps has 30,234 cells.
      - 662,064
 
 The release 1.0 column is the netlist of the rebuild after the make variables landed (``build/flow/synth/results.txt``).
+With the core-reset change (section Core reset across a refused access) the derivative's netlist has 35,839 cells, 5,967 registers and 1,047,102 um2 with the SRAMs, and the outline stays as fixed.
 Scan size counts each flop at the area of its scan twin, as the floorplan does.
 The third lane with its window positions, taps and reduction input is nearly all of the growth, and the echo filter grows by 43%.
 
@@ -941,7 +942,7 @@ The 63 inputs of a group need eight ``tielo`` cells at the kit's limit of eight 
 The groups are built in at placement instead of being added to a signed layout.
 The plan step finds their sites in the placed logic (``build/t48/flow/4_1_place.odb``), the spare stage adds them before the clock tree, and the clock tree, routing and repair then work around them.
 A lattice node keeps its group when at least 100 placed cells lie nearest it (200 in release 1.2).
-The plan (``build/t48/flow/spare_plan/plan.log``) gave the following.
+The outline reserves area for 50 groups, and the plan of the closure layout (``build/t48/flow/spare_plan/plan.log``) gave the following.
 
 .. list-table:: Spare plan, release 2.0
    :header-rows: 1
@@ -949,28 +950,31 @@ The plan (``build/t48/flow/spare_plan/plan.log``) gave the following.
    * - Figure
      - Plan
    * - Groups
-     - 50 (30 on the lattice of 190 um radius, 6 for the control units, 14 added for reach)
+     - 43 (33 on the lattice of 190 um radius, 4 for the control units, 6 added for reach)
    * - Cells
-     - 1,950, which is 4.4% of the 44,469 placed standard cells
+     - 1,677, which is 3.8% of the 44,195 placed standard cells
    * - Tie nets and tied inputs
-     - 400 and 3,150
+     - 344 and 2,709
    * - Groups in the register file, the AHB slave and the TMCC decoder
-     - 3 (09, 13, 16), 3 (08, 10, 12) and 5 (33, 34, 35, 41, 46)
+     - 3 (09, 12, 18), 3 (06, 07, 08) and 4 (23, 27, 28, 33)
    * - Reach bound
      - 250.0 um
 
-On the routed layout of the first pass every kind has a free spare within 250 um of every register, and the report passes; one cell, the carrier bus input buffer ``input80`` at the west edge, lies 250.0 um from an ``o21ai_1`` and 252.4 um from a ``nand3_1`` (``make spare-reach`` in ``make t48-scripts``).
+The reach rule covers every placed standard cell, port buffers and the cells in front of the SRAMs included.
+On the routed closure layout every one of the 46,423 placed standard cells has a free spare of each kind within 250 um, the farthest 249.8 um from a ``slgcp_1`` (``make spare-reach`` in ``make t48-scripts``).
+The first pass left one port buffer, ``input80`` at the west edge, 252.4 um from a ``nand3_1``; the closure layout's spare plan added a group for that part of the edge.
 
 Scan and clocks
 ^^^^^^^^^^^^^^^
 
 The scan ports do not change, so the derivative keeps the nine chains.
-The scan stage (``build/t48/flow/3_scan.log``) stitched 733 flops into each of the core chains 0, 1, 2, 4, 5 and 6, 732 into chains 3 and 7 and 100 into the ``hclk`` chain 8, which is all 5,962 registers.
+The scan stage (``build/t48/flow/3_scan.log``) stitched 734 flops into each of the core chains 0 and 4, 733 into chains 1, 2, 3, 5, 6 and 7 and 101 into the ``hclk`` chain 8, which is all 5,967 registers.
 Release 1.0's core chains hold 613 to 617 flops.
-The 100 spare flops are on no chain.
+The 86 spare flops are on no chain.
+The pass-through bus stages stand at opposite edges, so a pair of flops further apart than 1,000 um is not stitched as a pair (``scan_pair_reach``), since each such pair sent the chain back across the block beside the bus.
 
 The clock tree keeps the structure of release 1.0.
-After the clock tree the six SRAM clock pins lead the mean register arrival at the slow corner (2.054 ns) by 0.56 to 0.80 ns, the twiddle table by the least (``build/t48/flow/5_clock.log``).
+After the clock tree the six SRAM clock pins lead the mean register arrival at the slow corner (2.204 ns) by 0.63 to 1.03 ns, bank 0 by the least and the delay line by the most (``build/t48/flow/5_clock.log``).
 
 Timing by stage
 ^^^^^^^^^^^^^^^
@@ -1016,14 +1020,60 @@ The first full pass (``make t48-layout``, stage logs in ``build/t48/flow``) gave
 
 The worst placed path is the solver's multiply (``u_tap_solver.product_qr``), and the worst final one the tap update's step shift (``u_tap_solver.tap_update_delta_re``) ahead of the lane products (+0.43 ns).
 The router's checks of the final layout report no DRC or antenna violation (``eco_drc.rpt`` and ``eco_antennas.rpt`` are empty).
-The slack after sign-off's own extraction comes with the derivative's sign-off run.
+
+The closure layout, with the core-reset change and the floorplan that routes without overflow (section Floorplan, Release 2.0 derivative), loses 0.37 ns from placement to the final stage instead of 0.66 ns.
+The placement repair aims at a setup margin of 0.9 ns, the slack that the later stages take.
+
+.. list-table:: Slack by stage, closure layout (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup
+     - Fast setup
+     - Slow hold
+     - Fast hold
+     - Worst classes at the slow corner
+   * - Placement
+     - +1.094
+     - +2.541
+     - -0.359, ideal clocks
+     - -0.156, ideal clocks
+     - lane multiply +1.094, lane reduction +1.104, tap write +1.112
+   * - Clock tree
+     - +0.812
+     - +2.356
+     - +0.214
+     - +0.097
+     - lane reduction +0.812, lane multiply +0.846, solver multiply +0.850
+   * - Global route
+     - +0.804
+     - +2.475
+     - +0.058
+     - +0.024
+     - (stage report only)
+   * - Detailed route
+     - +0.724
+     - +2.533
+     - +0.180
+     - +0.065
+     - tap write +0.724, lane reduction +0.758, lane multiply +0.781
+   * - Final, after the ECO stage
+     - +0.722
+     - +2.549
+     - +0.240
+     - +0.099
+     - tap write +0.722, lane reduction +0.756, lane multiply +0.781, solver multiply +0.941
+
+The classes are those of the 100 worst endpoints of each stage (``scripts/stage_paths.tcl`` and ``scripts/path_classes.py``).
+No class falls between stages by more than the wiring that the stage adds, and the tap write, which crosses the filter from the solver's update registers to 48 tap registers, is the worst one once routed.
+The step shift of the tap update, the worst final class of the first pass, is no longer among the 100 worst endpoints: the solver's cells stay where the placer puts them instead of joining the filter box at the clock tree.
 
 Sign-off
 ^^^^^^^^
 
 ``signoff/loop_canceller_t48.toml`` includes the derivative's own locked limits, ``signoff/loop_canceller_t48.limits.toml``, and the shared settings of ``signoff/loop_canceller.common.toml``.
-The limits are those of release 1.0 without the die-area goal, with a goal that the testbench measures 48 taps (``bench_taps``).
-The die-area goal is added once the outline is fixed at the derivative's RTL freeze.
+The limits are those of release 1.0 with a goal that the testbench measures 48 taps (``bench_taps``), and the die-area goal of the outline fixed at the derivative's RTL freeze (2,595,500 to 2,596,500 um2).
+The configuration reads the copy's own constraints, which bound the crossings of the core-reset rule.
 The configuration has no ``[frozen]`` table, since nothing is kept from a released layout, and its figures are recorded under the run name ``signoff_t48``.
 CI runs the derivative's function checks, placement, equivalence and early run beside those of release 1.0, and the function checks and model tests of the frozen 1.3 copy run outside it (``make rc-function-checks``, design review H5).
 The block's share of the static drop stays 0.5% per rail, and the drop at the chip's straps is solved again on the derivative's layout (:doc:`integration`, section Release 2.0 48-tap derivative).
@@ -1082,25 +1132,73 @@ The six macros keep the arrangement of release 1.0, with the history banks in th
 The wider core leaves about 410 um free at the east end of each edge for the north and south pins.
 The delay line stands against the east edge with its top at 0.66 of the core height (y 718.2 to 837.0 um), and the carrier bus band keeps its centre at 0.34 of the core height (y 363.0 to 513.0 um).
 
-The echo filter box is sized from the filter's cell area at the density of the release 1.0 box, 0.386 (242,482 um2 of filter cells in 627,862 um2).
-At 48 taps it runs from the east edge west to x 539.5 um, between the band and the north capture boxes (y 528.0 to 1,132.5 um).
-Grown west in this way it would take in the twiddle table and its capture box at their 1.0 place, and since a box keeps other cells out, the solver would be pushed away from its table (design review H3).
+The echo filter box is sized from the filter's cell area at a density of 0.40, a little above the 0.386 of the release 1.0 box (242,482 um2 of filter cells in 627,862 um2).
+At 48 taps it runs from the east edge west to x 592.8 um, between the band and y 1,100.0 um.
+Grown west at the 1.0 density it would take in the twiddle table and its capture box at their 1.0 place, and since a box keeps other cells out, the solver would be pushed away from its table (design review H3).
 The table and the solver are therefore placed below the band.
-The table's centre lies at 0.5 of the bank span and 0.21 of the core height (x 602.9 to 1,019.5 um, y 215.5 to 334.2 um), with its pins facing south onto its capture box (y 185.5 to 200.5 um).
-The solver has no box, and most of its cells lie around and east of the table between y 200 and 500 um (``build/t48/flow/4_placed.def``).
-The carrier intake box runs from the west edge to x 497.3 um above the band.
+The table stands at 0.2 of the bank span and 0.21 of the core height (x 123.4 to 540.0 um, y 215.5 to 334.2 um), with its pins facing south onto its capture box (y 185.5 to 200.5 um), and the solver has no box.
+The carrier intake box runs from the west edge to x 494.9 um above the band, which leaves a corridor of about 98 um between it and the filter box.
 Every other box covers no macro, and the echo filter box covers the delay line alone.
 
+Both boxes stop 15 um below the north capture boxes (``north_channel``), so that the rows in front of the north banks stay free for the repeaters of the banks' address, data and mask nets and for the tie cells of their test pins.
+Each macro's tie cells join its capture box (``tie_capture_boxes``), and at the clock tree only the cells that the layout adds join the boxes (``box_join_added_only``), since the solver's own cells joined to the filter box piled up along its bottom edge.
+The tap registers, each read by three 16:1 selects, get three sites of padding on either side, and the placement density is 0.48.
+These settings in ``flow/t48_outline.tcl`` come from the congestion map of the first pass, whose 197 tracks of global-route overflow lay in three places and a few single edges (``runs/t48.rst``, design review H7):
+
+.. list-table:: Global-route overflow of the first pass and its causes
+   :header-rows: 1
+
+   * - Place (um)
+     - Tracks
+     - Cause
+     - Setting
+   * - x 1,591 to 1,757, y 994 to 1,145, east end of the north bank row
+     - 87
+     - tie cells and repeaters of bank 1's nets, pushed by the boxes into the free north-east corner
+     - ``north_channel``, ``tie_capture_boxes``, filter box density 0.40
+   * - x 1,174 to 1,454, y 554 to 749, bottom of the filter box
+     - 89
+     - tap registers packed against the box's edge with solver cells joined to the box, their nets crossing the rail via stacks under the TopMetal1 stripes
+     - ``box_join_added_only``, tap padding, placement density 0.48
+   * - x 871 to 886, y 425 to 655, over the carrier bus band
+     - 14
+     - the scan chain sent back across the band once per bus bit, and the solver wrapped round the table in the middle of the bank span
+     - ``scan_pair_reach``, ``table_x_share`` 0.2
+
+Global route of the closure layout ends with no overflow, and detailed route with no violation (``build/t48/flow/6_route.log``).
+At a placement density of 0.50 the taps of lanes 0 and 1 still overflowed Metal2 and Metal4 by 21 tracks among their nets, so the density was lowered to 0.48.
+
 The floorplan check (``scripts/check_floorplan.tcl``) fails on a box that covers a macro not listed for it in the outline settings (``box_macros``), and its bad input (``tests/cases/box_over_table.tcl``) moves the twiddle table into the echo filter box.
-Run on the placed layout of the first pass with the commands of ``make t48-check-floorplan``, the check passed every box item and failed on the bad input.
-Its utilization item counts the spare cells as placed with the synthesized cells and macros when the outline plans spare groups, and reads 0.461 against 0.46.
+Its utilization item counts the spare cells as placed with the synthesized cells and macros when the outline plans spare groups, and reads 0.460 against 0.46 on the closure layout.
 
-The placer arranges the filter along its data flow, from the delay line in the east to the cancelled-sample register in the west.
-Each lane's 16 window positions lie in the north-east part of the box, north of the delay line, in lane order from the east.
-The taps lie in the middle of the box, lane 2's furthest east and lane 1's furthest west, and the products and lane sums of all three lanes lie in the west part beside the estimate registers that follow the reduction.
-The lanes have no boxes of their own, and their taps, products and sums interleave.
+The placer arranges the filter along its data flow, from the delay line in the east to the estimate registers in the west, and the lanes interleave.
+The plan has the three lanes side by side in the window's order from the delay line, each with its 16 window positions and 16 taps, and the reduction at the middle lane.
+That arrangement was laid out in lane boxes that tile the filter box, each holding its lane's registers and the logic that only that lane reaches, with the shared logic in the middle box.
+It routed worse on every figure, because lane 0's box jams below and west of the delay line and lane 2's along the bottom edge, so the placed arrangement is adopted.
 
-.. list-table:: Register centroids of the echo filter in the placed layout (x, y in um)
+.. list-table:: Lanes side by side against the placed arrangement, same settings and netlist (first-pass RTL)
+   :header-rows: 1
+
+   * - Figure
+     - Placed, interleaved
+     - Lane boxes side by side
+   * - Global-route overflow
+     - 0
+     - 68 tracks on 62 edges
+   * - Placed setup slack, slow corner
+     - +1.038 ns
+     - +0.878 ns
+   * - Final setup slack, slow corner
+     - +0.826 ns
+     - +0.455 ns
+   * - Routed wire length
+     - 3,281,576 um
+     - 3,500,138 um
+   * - Window-to-lane and reduction nets over half-perimeter
+     - 1.070 and 1.085
+     - 1.079 and 1.064
+
+.. list-table:: Register centroids of the echo filter in the placed closure layout (x, y in um)
    :header-rows: 1
 
    * - Registers
@@ -1108,25 +1206,24 @@ The lanes have no boxes of their own, and their taps, products and sums interlea
      - Lane 1
      - Lane 2
    * - Window, 16 positions
-     - 1,733, 949
-     - 1,691, 989
-     - 1,507, 1,030
+     - 1,817, 699
+     - 1,677, 951
+     - 1,848, 938
    * - Taps
-     - 1,334, 758
-     - 1,105, 690
-     - 1,499, 677
+     - 1,359, 609
+     - 1,449, 908
+     - 1,187, 882
    * - Products
-     - 950, 1,021
-     - 790, 715
-     - 881, 904
+     - 804, 651
+     - 937, 947
+     - 858, 792
    * - Lane sums
-     - 770, 969
-     - 747, 876
-     - 823, 946
+     - 716, 719
+     - 723, 840
+     - 733, 814
 
-The centroids are taken from ``build/t48/flow/4_placed.def``.
-The estimate registers lie at (672, 985) and the cancelled-sample register at (568, 1,059), by the box's west edge.
-On the routed layout the window-to-lane and reduction nets of all three lanes average 1.082 and 1.089 times their half-perimeter (``make route-ratio`` in ``make t48-scripts``).
+The centroids are taken from ``build/t48/flow/4_placed.def``, and the estimate registers lie at (661, 880).
+On the routed layout the window-to-lane and reduction nets of all three lanes average 1.066 and 1.097 times their half-perimeter (``make route-ratio`` in ``make t48-scripts``).
 
 The ports keep the edges of release 1.3 and the order of the interfaces along each edge, and their positions follow from the outline (:doc:`integration`, section Release 2.0 48-tap derivative).
 The grid has the same layers, widths and pitches as in release 1.0, and the floorplan check found every Metal4 supply stripe of every macro with a via to Metal5.

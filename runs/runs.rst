@@ -381,3 +381,75 @@ The commit is the one whose RTL and scripts the run used.
      - 197 tracks on 178 edges (same DEF as the first pass, aece8843)
      - 0
      - core 2.52, cells 1.299
+   * - derivative trials of the outline settings with the first pass's netlist, placement to detailed route, four layout threads (working area)
+     - :doc:`t48`
+     - detailed route; overflow 36 (boxes below the north channel and ties in the capture boxes), 31 (with density 0.50), 5 (table at the west), 2 (corridor), 6 (scan pairs), 0 (tap padding)
+     - +0.303 to +0.437 (flow, route)
+     - 0
+     - n/a, route stage only
+     - 36 down to 0 tracks
+     - 0
+     - core 2.52
+   * - derivative with the lanes side by side in lane boxes, against the adopted settings (first pass's netlist)
+     - :doc:`t48`
+     - GDS, rejected (68 tracks against 0, final +0.455 against +0.826)
+     - +0.455 (flow); +0.878 placed
+     - 0
+     - n/a
+     - 68 tracks on 62 edges
+     - 0
+     - core 2.52
+   * - derivative with the core-reset change on the first pass's settings (working area)
+     - :doc:`t48`
+     - GDS; placed +0.684, final -0.070 (flow)
+     - -0.070 (flow)
+     - -0.160 (flow)
+     - +0.124 / +0.096 (flow)
+     - 199 tracks on 175 edges
+     - 0
+     - core 2.52
+   * - derivative with the core-reset change and the outline settings at placement density 0.50 (working area)
+     - :doc:`t48`
+     - GDS, 21 tracks among the taps of lanes 0 and 1
+     - +0.722 (flow)
+     - 0
+     - +0.285 / +0.100 (flow)
+     - 21 tracks on Metal2 and Metal4
+     - 0
+     - core 2.52
+   * - three of six trials on that netlist (tap padding of four sites, density 0.48, router adjustment 0.45 on Metal2 and 0.10 on Metal4; density 0.46 left 2 tracks, density 0.48 with lower adjustments none)
+     - :doc:`t48`
+     - detailed route; density 0.48 kept
+     - +0.688 / +0.724 / +0.509 (flow, route)
+     - 0
+     - +0.026 / +0.180 / +0.104 at slow (flow, route)
+     - 16 / 0 / 1 tracks
+     - 0
+     - core 2.52
+   * - rebuild of commit 14d1b3f from an empty build folder (1.0 to 1.3), clean clone
+     - :doc:`t48`
+     - GDS of all four released layouts, DEFs as recorded (2c7451df, 0475a7b6, 38edeb53, dbd477d1)
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+   * - derivative closure, partial sign-off (crossings, slack, exceptions, sdc) in the working area
+     - :doc:`t48`
+     - crossings and slack FAIL with the checkout's constraints and the 32-tap slave crossing; PASS once the derivative reads its copy's constraints
+     - +0.778
+     - 0
+     - +0.225 / +0.098
+     - 0
+     - 0
+     - core 2.52
+   * - ``signoff_t48``, derivative closure recorded, clean clone of commit 453647d
+     - :doc:`t48`
+     - sign-off, PASS under the full locked limits (die-area goal included), figures written to runs/signoff.csv; views signed in the same clone; 18 scripts passed, the pin table passed at 14d1b3f
+     - +0.778
+     - 0
+     - +0.225 / +0.098
+     - 0
+     - 0
+     - core 2.52, cells 1.280

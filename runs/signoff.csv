@@ -80,17 +80,17 @@ loop_canceller_t48,bench_cycles_per_sample,16
 loop_canceller_t48,bench_sample_latency_cycles,3
 loop_canceller_t48,bench_tap_update_cycles,89920
 loop_canceller_t48,bench_taps,48
-loop_canceller_t48,cell_area_um2,827762
+loop_canceller_t48,cell_area_um2,808125
 loop_canceller_t48,core_area_um2,2.51976e+06
 loop_canceller_t48,die_area_um2,2.59596e+06
-loop_canceller_t48,excepted_endpoints,17228
-loop_canceller_t48,exceptions,10
-loop_canceller_t48,hold_slack_ns,0.074658
+loop_canceller_t48,excepted_endpoints,17240
+loop_canceller_t48,exceptions,12
+loop_canceller_t48,hold_slack_ns,0.097528
 loop_canceller_t48,max_delays_ns,7.5
 loop_canceller_t48,period_ns,7.5
-loop_canceller_t48,power_mw,57.2974
-loop_canceller_t48,setup_slack_ns,0.47953
-loop_canceller_t48,synth_cells,35732
+loop_canceller_t48,power_mw,51.5467
+loop_canceller_t48,setup_slack_ns,0.778244
+loop_canceller_t48,synth_cells,35833
 loop_canceller_t48,tap_update_margin_cycles,1936
-loop_canceller_t48,timed_endpoints,37200
-loop_canceller_t48,wire_length_um,3.89463e+06
+loop_canceller_t48,timed_endpoints,37228
+loop_canceller_t48,wire_length_um,3.28022e+06
