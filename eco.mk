@@ -31,8 +31,7 @@ eco-layout: $(ECO_SIGNED).gds
 # the copy is made again only when the content of a source or of the patch changes
 build/eco/$(ECO_NAME).copy.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCES) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 $(ECO_COPY)/COPY.txt: build/eco/$(ECO_NAME).copy.hash
 	python3 scripts/eco_copy.py make --patch $(ECO_PATCH) --copy $(ECO_COPY)
 	python3 scripts/eco_copy.py check --copy $(ECO_COPY)

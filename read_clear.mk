@@ -17,8 +17,7 @@ RC_SIGNED := $(RC_LAYOUT)/6_final
 # the copy is made again only when the content of a source or of either patch changes
 build/eco/$(RC_NAME).copy.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(RC_PATCH) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCES) $(RC_PATCH) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 $(RC_COPY)/COPY.txt: build/eco/$(RC_NAME).copy.hash
 	python3 scripts/eco_copy.py make --patch $(ECO_PATCH) --patch $(RC_PATCH) --copy $(RC_COPY)
 	python3 scripts/eco_copy.py check --copy $(RC_COPY)

@@ -298,7 +298,7 @@ ci:
 			tail -n 15 $(CI_BUILD)/$$name.log | sed 's/^/    /'; \
 		fi; \
 	}; \
-	step t48-copy $(SUBMAKE) t48-copy; \
+	step copies $(SUBMAKE) eco-copy rc-copy t48-copy; \
 	step signoff-function $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
 		--out build/signoff/ci -j $(CI_JOBS),signoff run $(T48_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
 		--out build/signoff/ci_t48 -j $(CI_JOBS),function); \

@@ -10,8 +10,7 @@ T48_COPY := $(T48_ROOT)/copy
 # 48-tap cases over the 32-tap ones right after the patches, because the patch would carry some 6 MB of them.
 $(T48_ROOT)/copy.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(RC_PATCH) $(T48_PATCH) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCES) $(RC_PATCH) $(T48_PATCH) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 $(T48_COPY)/COPY.txt: $(T48_ROOT)/copy.hash
 	python3 scripts/eco_copy.py make --patch $(ECO_PATCH) --patch $(RC_PATCH) --patch $(T48_PATCH) --copy $(T48_COPY)
 	$(MODEL_PYTHON) $(T48_COPY)/model/generate_cases.py > $(T48_ROOT)/cases.log 2>&1 \
