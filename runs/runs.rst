@@ -453,3 +453,21 @@ The commit is the one whose RTL and scripts the run used.
      - 0
      - 0
      - core 2.52, cells 1.280
+   * - CI (``make ci``), clean clone of commit 14d1b3f
+     - :doc:`t48`
+     - 23 passed, ``bench-fails`` FAIL: two makes raced on the 1.3 copy's hash file when the benches of the bad inputs ran side by side; 26 min 1 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI (``make ci``), clean clone of commit cb1f01e, copies made first and hash files written through files of each make's own
+     - :doc:`t48`
+     - 24 passed, 0 failed, 28 min 41 s on an otherwise idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -580,4 +580,5 @@ Closure:
 - A first closure layout with the core-reset netlist on the first pass's settings lost placed slack to +0.684 ns and finished at -0.070 ns (flow), and one on the new settings at a density of 0.50 overflowed by 21 tracks; neither was signed.
 - The request monitor is compiled only by ``make bench-reset-request-fails``, not by sign-off's bench; coverage, mutants and gate-level runs of sign-off ran the derivative's bench without it.
 - The congestion picture script was seen to fail on bad inputs by hand (a report that disagrees with the router's log, which also caught a stale report in the working area, a missing report with overflow in the log, a shortened report, an unparsed line); no make target repeats it.
+- CI on commit 14d1b3f failed its new side-by-side bench step, because the two makes raced on the 1.3 copy's hash file; with the copies made first and each make writing its own temporary hash file, CI on commit cb1f01e passed its 24 steps in 28 minutes 41 seconds on an otherwise idle machine, close to its 30 minutes.
 - The trials of the outline settings ran at four layout threads; their spread between placement seeds (0 to 2 tracks at the adopted settings) was measured with the first pass's netlist only.
