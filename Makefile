@@ -29,7 +29,7 @@ HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF).work
 
 .PHONY: synth floorplan place cts route eco gds handoff check-floorplan-final handoff-timing handoff-timing-fails handoff-antenna-fails \
-	handoff-sign handoff-sign-fails picture-routed check-flow-fails early check-floorplan check-floorplan-fails equivalence equivalence-synth equivalence-placed picture clean-flow
+	handoff-sign handoff-sign-fails picture-routed congestion-picture-fails check-flow-fails early check-floorplan check-floorplan-fails equivalence equivalence-synth equivalence-placed picture clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -257,6 +257,26 @@ check-flow-fails: $(PLACED).odb $(FINAL).odb
 picture-routed: $(FINAL).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(BUILD)/routed.png \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+
+# the congestion picture on a consistent report and log, and on each bad input (tests/cases/congestion_report_cases.py)
+CONGESTION_CASES = $(BUILD)/congestion_cases
+congestion_picture = python3 scripts/congestion_picture.py --report $(CONGESTION_CASES)/$(1)/congestion.rpt \
+	  --log $(CONGESTION_CASES)/$(1)/route.log --def $(CONGESTION_CASES)/$(1)/layout.def --picture $(CONGESTION_CASES)/layout.png \
+	  --output $(CONGESTION_CASES)/$(1)/picture.png > $(CONGESTION_CASES)/$(1)/picture.log 2>&1
+congestion-picture-fails: scripts/congestion_picture.py tests/cases/congestion_report_cases.py
+	rm -rf $(CONGESTION_CASES) && python3 tests/cases/congestion_report_cases.py $(CONGESTION_CASES)
+	@for case in good clear; do $(call congestion_picture,$$case) || { cat $(CONGESTION_CASES)/$$case/picture.log; \
+	  echo "congestion-picture-fails: the $$case case did not pass"; exit 1; }; done
+	@grep -q '^overflow: 5 tracks on 2 reported gcells' $(CONGESTION_CASES)/good/picture.log
+	@grep -q '^overflow: 0 tracks on 0 reported gcells' $(CONGESTION_CASES)/clear/picture.log
+	@for case in disagree missing shortened unparsed notable; do if $(call congestion_picture,$$case); then \
+	  echo "congestion-picture-fails: the $$case case passed"; exit 1; fi; done
+	@grep -q '^FAIL congestion picture: the report holds 5 tracks of overflow, the log 6' $(CONGESTION_CASES)/disagree/picture.log
+	@grep -q '^FAIL congestion picture: .*No such file' $(CONGESTION_CASES)/missing/picture.log
+	@grep -q '^FAIL congestion picture: .*unparsed text' $(CONGESTION_CASES)/shortened/picture.log
+	@grep -q '^FAIL congestion picture: .*unparsed text.*belongs to no entry' $(CONGESTION_CASES)/unparsed/picture.log
+	@grep -q '^FAIL congestion picture: .*no final congestion table' $(CONGESTION_CASES)/notable/picture.log
+	@echo "congestion-picture-fails: both good cases passed and the five bad inputs failed, as they must"
 
 # constraints and taps before routing, on the placed layout
 early: $(PLACED).odb

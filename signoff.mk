@@ -316,6 +316,7 @@ ci:
 	step four-state $(SUBMAKE) four-state; \
 	step four-state-fails $(SUBMAKE) four-state-fails; \
 	step route-ratio-fails $(SUBMAKE) route-ratio-fails; \
+	step congestion-picture-fails $(SUBMAKE) congestion-picture-fails; \
 	step bench-landing-fails $(SUBMAKE) bench-landing-fails; \
 	step eco-copy-fails $(SUBMAKE) eco-copy-fails; \
 	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
