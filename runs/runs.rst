@@ -471,3 +471,48 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - release run from a clean clone (commit b8cfdc6), 1.0
+     - :doc:`release_2.0`
+     - PASS, record 21 of 21; DEF 2c7451df and GDS 7ab7a4f7 as released; 18 scripts passed
+     - +0.142
+     - 0
+     - +0.218 / +0.096
+     - as the 1.0 rows above (same DEF)
+     - 0
+     - core 2.23, cells 1.129
+   * - release run from a clean clone (commit b8cfdc6), ECO ``clip_count``
+     - :doc:`release_2.0`
+     - PASS, record 21 of 21; DEF 0475a7b6 and GDS a3169d35 as released; 18 scripts passed
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - as the ECO rows above (same DEF)
+     - 0
+     - core 2.23, cells 1.132
+   * - release run from a clean clone (commit b8cfdc6), spares
+     - :doc:`release_2.0`
+     - PASS, record 21 of 21; DEF 38edeb53 and GDS fa755a2e as released; 19 scripts passed
+     - +0.145
+     - 0
+     - +0.218 / +0.079
+     - n/a, incremental route of the tie nets (same DEF as ``signoff_spares``)
+     - 0
+     - core 2.23, cells 1.150
+   * - release run from a clean clone (commit b8cfdc6), read-and-clear views
+     - :doc:`release_2.0`
+     - PASS, record 21 of 21; DEF dbd477d1 and GDS ab1da5b2 as released; 20 scripts passed
+     - +0.145
+     - 0
+     - +0.215 / +0.074
+     - n/a, incremental route of 68 nets (same DEF as ``signoff_read_clear``)
+     - 0
+     - core 2.23, cells 1.150
+   * - release run from a clean clone (commit b8cfdc6), 48-tap derivative
+     - :doc:`release_2.0`
+     - PASS under the full locked limits, record 21 of 21; DEF 00e24f6b and GDS 484263d6 as recorded; views signed; 19 scripts passed; whole release run 1 h 55 min 48 s at 15 sign-off jobs
+     - +0.778
+     - 0
+     - +0.225 / +0.098
+     - 0
+     - 0
+     - core 2.52, cells 1.280
