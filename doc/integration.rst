@@ -660,5 +660,5 @@ Hand-off views
 ``make signoff`` writes the derivative's views into ``build/handoff_2.0``, apart from the views of releases 1.0 to 1.3, and every file is named after the macro.
 The set holds ``loop_canceller_t48.gds``, ``loop_canceller_t48.lef``, ``loop_canceller_t48.v``, ``loop_canceller_t48_slow.spef``, ``loop_canceller_t48_fast.spef``, ``loop_canceller_t48_slow.lib`` and ``loop_canceller_t48_fast.lib`` (libraries ``loop_canceller_t48_slow`` and ``loop_canceller_t48_fast``), ``loop_canceller_t48_func.sdc``, ``loop_canceller_t48_shift.sdc``, the spare list ``loop_canceller_t48_spares.tsv`` and a manifest of its own, whose first line is ``loop_canceller_t48 hand-off views`` and whose release is 2.0.
 There is no mask change list, since no change has been made on the derivative's layout.
-The manifest names release 2.0, the three patches of the derivative's sources (``eco/clip_count.patch``, ``eco/read_clear.patch`` and ``eco/t48.patch``) and the commit, and is signed with the verdict of the whole sign-off run that read the same DEF (``runs/t48.rst``).
+The manifest names release 2.0, the three patches of the derivative's sources (``eco/clip_count.patch``, ``eco/read_clear.patch`` and ``eco/t48.patch``) and the commit, and is signed with the verdict of the whole sign-off run that read the same DEF (``runs/t48.rst``); the release run of commit b8cfdc6 signed the views of release 2.0 (``runs/release_2.0.rst``).
 The hand-off timing against sign-off (``make handoff-timing`` in ``make t48-scripts``) stays within 2% of the period.

@@ -570,15 +570,15 @@ First pass, and what became of each item in the closure:
 - The lanes interleave rather than lie side by side. Closed: the plan's arrangement was laid out and routed worse on every figure, and the specification adopts the placed one.
 - The spare plan needed a lower node threshold (100 cells) than release 1.2. It still does; on the closure layout it added six groups for reach and every placed cell is within 250 um.
 - The short core reset across a refused view read. Closed in the derivative by the RTL change; the 32-tap releases keep it listed.
-- The die-area goal and the views as a release. Closed, except the release run.
+- The die-area goal and the views as a release. Closed, the release run too (``release_2.0.rst``).
 - The twelve bench runs took 24.6 s of sign-off's 40 s; with the refused writes of ``reset_core`` they take about 30 s (30.4 s measured with the monitor's probe file present, on a loaded machine).
 
 Closure:
 
-- The release run, ``make signoff SIGNOFF_FLAGS=--release`` over 1.0 to 1.3 and the derivative, was not run, and neither was the whole ``make signoff`` end to end. The four released layouts were rebuilt to their recorded DEFs, but their sign-off runs were not repeated after the sign-off configurations moved their constraints and the slave's reset crossing into ``signoff/loop_canceller.t32.toml``; only ``--only crossings`` was run on the 1.0 and 1.3 layouts with it (PASS).
+- The release run, ``make signoff SIGNOFF_FLAGS=--release`` over 1.0 to 1.3 and the derivative, was not run, and neither was the whole ``make signoff`` end to end. The four released layouts were rebuilt to their recorded DEFs, but their sign-off runs were not repeated after the sign-off configurations moved their constraints and the slave's reset crossing into ``signoff/loop_canceller.t32.toml``; only ``--only crossings`` was run on the 1.0 and 1.3 layouts with it (PASS). Closed: the release run of commit b8cfdc6 ran all five whole sign-offs as release runs, each PASS with its record 21 of 21, and the scripts on each layout (``release_2.0.rst``).
 - The recording run's scripts failed the pin table at commit 453647d, whose table was the first pass's; it passed at commit 14d1b3f on the same layout.
 - A first closure layout with the core-reset netlist on the first pass's settings lost placed slack to +0.684 ns and finished at -0.070 ns (flow), and one on the new settings at a density of 0.50 overflowed by 21 tracks; neither was signed.
 - The request monitor is compiled only by ``make bench-reset-request-fails``, not by sign-off's bench; coverage, mutants and gate-level runs of sign-off ran the derivative's bench without it.
-- The congestion picture script was seen to fail on bad inputs by hand (a report that disagrees with the router's log, which also caught a stale report in the working area, a missing report with overflow in the log, a shortened report, an unparsed line); no make target repeats it.
+- The congestion picture script was seen to fail on bad inputs by hand (a report that disagrees with the router's log, which also caught a stale report in the working area, a missing report with overflow in the log, a shortened report, an unparsed line); no make target repeats it. Closed: ``make congestion-picture-fails`` (commit e39a345) generates these bad inputs and a log without the final table, and CI runs it; the picture itself is still drawn by hand.
 - CI on commit 14d1b3f failed its new side-by-side bench step, because the two makes raced on the 1.3 copy's hash file; with the copies made first and each make writing its own temporary hash file, CI on commit cb1f01e passed its 24 steps in 28 minutes 41 seconds on an otherwise idle machine, close to its 30 minutes.
 - The trials of the outline settings ran at four layout threads; their spread between placement seeds (0 to 2 tracks at the adopted settings) was measured with the first pass's netlist only.
