@@ -516,3 +516,12 @@ The commit is the one whose RTL and scripts the run used.
      - 0
      - 0
      - core 2.52, cells 1.280
+   * - CI (``.ci/run`` with an empty ``HOME``), clean clone of commit 5df07b5, with ``congestion-picture-fails``
+     - :doc:`release_2.0`
+     - 25 passed, 0 failed, 18 min 58 s on an otherwise idle machine, after the release run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
