@@ -75,17 +75,23 @@ PLACE_SPARES ?=
 PLACED_LOGIC := $(if $(PLACE_SPARES),$(BUILD)/4_1_place,$(PLACED))
 SPARES_ENV := $(if $(PLACE_SPARES),FLOW_SPARES=$(PLACED)_spares.tsv)
 
-$(BUILD)/place.hash: flow/place.tcl $(FLOW_COMMON) $(SCAN).odb
+# PLACE_MACRO_LEAD (ns) times the SRAMs at placement with the clock lead that the tree will give them, as
+# ideal latency on their clock pins; unset, placement times them at an ideal clock, as the released layouts were
+PLACE_MACRO_LEAD ?=
+MACRO_LEAD_ENV := $(if $(PLACE_MACRO_LEAD),PLACE_MACRO_LEAD=$(PLACE_MACRO_LEAD))
+$(BUILD)/place.hash: flow/place.tcl flow/macro_lead.tcl $(FLOW_COMMON) $(SCAN).odb
+$(BUILD)/place.hash: STAGE_SETTINGS = $(MACRO_LEAD_ENV)
 $(PLACED_LOGIC).odb: $(BUILD)/place.hash
-	$(call stage,flow/place.tcl,$(SCAN).odb,$(PLACED_LOGIC))
+	$(MACRO_LEAD_ENV) $(call stage,flow/place.tcl,$(SCAN).odb,$(PLACED_LOGIC))
 
 ifneq ($(PLACE_SPARES),)
-$(BUILD)/place_spares.hash: flow/spare_plan.tcl flow/place_spares.tcl $(wildcard flow/*spare_settings.tcl) scripts/spare_list.py \
-	$(FLOW_COMMON) $(PLACED_LOGIC).odb
+$(BUILD)/place_spares.hash: flow/spare_plan.tcl flow/place_spares.tcl flow/macro_lead.tcl $(wildcard flow/*spare_settings.tcl) \
+	scripts/spare_list.py $(FLOW_COMMON) $(PLACED_LOGIC).odb
+$(BUILD)/place_spares.hash: STAGE_SETTINGS = $(MACRO_LEAD_ENV)
 $(PLACED).odb: $(BUILD)/place_spares.hash
 	rm -rf $(BUILD)/spare_plan && mkdir -p $(BUILD)/spare_plan
 	SPARE_PLAN=$(BUILD)/spare_plan $(call stage,flow/spare_plan.tcl,$(PLACED_LOGIC).odb,$(BUILD)/spare_plan/plan)
-	SPARE_GROUPS=$(BUILD)/spare_plan/groups.tcl $(call stage,flow/place_spares.tcl,$(PLACED_LOGIC).odb,$(PLACED))
+	SPARE_GROUPS=$(BUILD)/spare_plan/groups.tcl $(MACRO_LEAD_ENV) $(call stage,flow/place_spares.tcl,$(PLACED_LOGIC).odb,$(PLACED))
 $(PLACED)_spares.tsv: $(PLACED).odb ;
 endif
 

@@ -5,6 +5,8 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source [file join [file dirname [info script]] macro_lead.tcl]
+
 # port buffers, then timing-driven placement from the scan placement, with the room that the outline
 # keeps beside some cells for their wiring
 buffer_ports -buffer_cell sg13g2_buf_2

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $spare_settings
 source $::env(SPARE_GROUPS)
+source [file join [file dirname [info script]] macro_lead.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
