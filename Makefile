@@ -356,3 +356,5 @@ include read_clear.mk
 include masks.mk
 include t48_copy.mk
 include t48.mk
+include t48_166_copy.mk
+include t48_166.mk
