@@ -358,3 +358,4 @@ include t48_copy.mk
 include t48.mk
 include t48_166_copy.mk
 include t48_166.mk
+include t48_166_bench.mk

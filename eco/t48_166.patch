@@ -84,7 +84,7 @@
    input  logic        core_clk,
 --- a/tb/tb_loop_canceller.sv
 +++ b/tb/tb_loop_canceller.sv
-@@ -74,7 +74,7 @@
+@@ -172,7 +172,7 @@
    logic [8:0]  scan_in;
    logic [8:0]  scan_out;
  
