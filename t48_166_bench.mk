@@ -188,17 +188,28 @@ t48-166-request-monitor: $(T166_REQUEST_GRADE)/obj/tb_sim
 	@echo "t48-166-request-monitor: reset_core with the request monitor passed on the grade's sources at 7.5 and 6.0 ns"
 
 # The twelve runs on the grade's synthesized netlist (the 2.0 RTL under the grade's name) at BENCH_PERIOD_NS,
-# with the kit's cell and SRAM models and no delays, four runs at a time. Sign-off's own gate-level check also
-# needs the final netlist, which does not exist before routing.
+# four at a time, with no delays. The kit's cell models keep their flops in primitives that Verilator does not
+# clock, so the cells come from the slow Liberty through Yosys, and only the clock gate, which has no function
+# there, and the SRAMs from the kit's models. Sign-off's own gate-level check needs the final netlist as well,
+# which does not exist before routing.
 T166_NETLIST := $(T48_166_ROOT)/flow/synth/$(T48_166_TOP).v
 T166_GATES := $(T166_BENCH)/gates
-$(T166_GATES)/obj/tb_sim: $(T48_166_COPY)/COPY.txt $(T166_NETLIST)
-	@mkdir -p $(T166_GATES)
+T166_CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+T166_GATE_MODELS := $(filter %_bist.v %udp.v,$(BENCH_MODELS)) $(T166_GATES)/cells.v
+$(T166_GATES)/cells.v: $(T166_CELL_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@.liberty' > $(@D)/cells.log 2>&1 \
+		|| { cat $(@D)/cells.log; exit 1; }
+	@! grep -q '^module sg13g2_slgcp_1\b' $@.liberty || { echo "$@: the Liberty now models the clock gate"; exit 1; }
+	awk '/^module sg13g2_slgcp_1 /,/^endmodule/' $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $@.gate
+	@grep -q '^endmodule' $@.gate || { echo "$@: no clock gate model in the kit"; exit 1; }
+	cat $@.liberty $@.gate > $@
+$(T166_GATES)/obj/tb_sim: $(T48_166_COPY)/COPY.txt $(T166_NETLIST) $(T166_GATES)/cells.v
 	echo $(T166_NETLIST) > $(T166_GATES)/files.f
 	$(MAKE) --no-print-directory -f tb.mk BENCH_SRC=$(T48_166_COPY)/ BENCH_LIST=$(T166_GATES)/files.f \
-		BENCH_BUILD=$(T166_GATES) BENCH_OPTIONS='$(BENCH_QUICK)' $@
+		BENCH_BUILD=$(T166_GATES) BENCH_OPTIONS='$(BENCH_QUICK)' 'BENCH_MODELS=$(T166_GATE_MODELS)' $@
 t48-166-bench-netlist: $(T166_GATES)/obj/tb_sim
-	@mkdir -p $(T166_GATES)/$(BENCH_PERIOD_NS)
+	@rm -rf $(T166_GATES)/$(BENCH_PERIOD_NS) && mkdir -p $(T166_GATES)/$(BENCH_PERIOD_NS)
 	@printf '%s\n' $(BENCH_RUNS) | xargs -P 4 -I RUN sh -c '$(T166_GATES)/obj/tb_sim +test=RUN +period_ns=$(BENCH_PERIOD_NS) \
 		> $(T166_GATES)/$(BENCH_PERIOD_NS)/RUN.log 2>&1; true'
 	@failed=0; for run in $(BENCH_RUNS); do log=$(T166_GATES)/$(BENCH_PERIOD_NS)/$$run.log; \
