@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
-Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout), rows H1 to H5 from the reading of the release 2.0 plan (the 48-tap derivative on an outline of its own), and rows H6 and H7 from the reading of its first full pass.
+Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout), rows H1 to H5 from the reading of the release 2.0 plan (the 48-tap derivative on an outline of its own), rows H6 and H7 from the reading of its first full pass, and rows I1 to I4 from the reading of the release 2.1 plan (the derivative at 166.67 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +185,29 @@ Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the r
      - medium
      - Each cluster was traced to its cause on the congestion map and fixed in the derivative's outline settings (section Release 2.0 48-tap derivative, Floorplan): tie cells and repeaters of the north banks' nets crowded into the north-east corner, the tap registers piled against the filter box's bottom edge with the solver's cells joined to the box, and the scan chain crossed the carrier bus band once per bus bit.
      - global routing of the derivative's final layout (``build/t48/flow/6_route.log``) and the congestion picture ``runs/t48_congestion.png``
+   * - I1
+     - The plan paid for solver or tap-write stages from the 1,936-cycle margin of the tap update, but the landing cycle U_t = S + 1872 (t + 1) + 8 is fixed: the model places each update there, ``reset_ahb`` reads every tap in U_t and U_t + 1, and the frame rule defers an update by the cycle. One more stage would fail the landing reads and move deferrals.
+     - high
+     - No stage is added between a pass's last read and U_t. The tap write reads the next update's tap a cycle ahead and the solver multiply takes the twiddle generator's last stage, so the latency stays 8 cycles (specification, section Release 2.1 166.67 MHz speed grade, Retiming plan). No visible cycle moves, so the bench patch carries no cycle parameter.
+     - ``reset_ahb``'s landing reads (48 taps in U_t and U_t + 1) and the ``workload`` figures of the patched testbench on the 2.0 RTL at 7.5 ns (tap update 89,920 cycles, as in 2.0) and at 6.0 ns; the same runs on the retimed RTL at the freeze
+   * - I2
+     - The study and the placement gate timed the SRAMs at an ideal clock. A read then leaves -0.09 to +0.26 ns at 6.0 ns, which no RTL change mends, and the writes look better by the lead that the tree later takes from them.
+     - high
+     - Placement applies each SRAM's planned lead as ideal latency on its clock pin (``PLACE_MACRO_LEAD``, off for the released layouts). Each SRAM has a lead window, its floor from the read and its ceiling from the writes, measured on the placed study layout; the planned leads are the windows' middles, and no SRAM needs registers at its input pins.
+     - ``make t48-166-study``: every SRAM's read and write at leads of 0 and 0.7 ns and at both ends of its window (``runs/t48_166.rst``); the clock stage's check of each lead and the first full pass come with the freeze
+   * - I3
+     - Registering every input at its pin would move the ``ERRORS`` overrun counts by a cycle, so ``measure_crossing``, which reads the crossing's latency from those counts, would place every access a cycle late; taken literally it would also break the zero-wait OKAY of IDLE transfers.
+     - high
+     - The pin rule covers the ``core_clk`` data ports and strobes. A registered strobe keeps the model's counting cycle: its event is pending for one cycle, an ``ERRORS`` or ``ERRORS_RC`` read in that cycle includes it, and a write in the strobe cycle cancels it. The AHB ports keep 2.0's structure.
+     - the study's port paths by interface against their budgets (``rx_valid`` +0.386 ns, ``ref_valid`` +0.068 ns of 2.8 and 2.0 ns); ``reset_ahb`` (crossing measurement, ``ERRORS`` and ``ERRORS_RC``) at 6.0 ns on the retimed RTL at the freeze
+   * - I4
+     - The bench patch was to be accepted on passing the unchanged RTL, which a loosened or empty check also does, while the bad inputs ran at 7.5 ns only, the short-reset sweep's window and floor were set for 7.5 ns, and only the request monitor, outside sign-off's testbench, sees the core-reset rule.
+     - high
+     - Every sweep, window, floor, watchdog and bound of the testbench is derived in core cycles, and no check is removed, loosened or skipped (specification, section Release 2.1, Testbench at any core period). The patch is accepted only when every bad input fails at 6.0 ns as at 7.5 ns and sign-off's coverage and mutants at 6.0 ns are no lower than at 7.5 ns; the request monitor runs on the grade's sources in CI.
+     - ``make t48-166-bench-fails``: every bad input fails at 7.5 and at 6.0 ns with the same message, and 2.0's own bench fails at 6.0 ns; ``make t48-166-request-monitor`` passes on the grade's sources at both periods, in CI; sign-off's coverage (99.88% of lines, 98.69% of branches) and mutants (28 of 30, 20 of 20) are equal at both periods; the twelve runs pass at both periods in RTL and on the synthesized netlist (``runs/t48_166.rst``)
 
 The same reading found that the integration notes advised keeping ``base_layers`` beside ``logic``, which a metal-only change of function cannot do; the notes are corrected in release 1.3 (section Spare cells).
 
 Every run named for rows H1 to H5 was made: the rebuilds gave the recorded DEFs, the derivative's bench measured 48 taps and 89,920 cycles, its sign-off run ``signoff_t48`` passed, and CI with the derivative took 29 minutes 25 seconds in a clean clone of commit cbc89ab on an otherwise idle machine (``runs/t48.rst``).
 The runs named for rows H6 and H7 were made for the closure: ``make bench-reset-request-fails`` failed the 1.3 RTL and passed the derivative, ``make t48-reset-paths`` timed the crossings on the closure layout, whose global route ended with no overflow, and its recording run ``signoff_t48`` on commit 453647d passed (``runs/t48.rst``).
+For rows I1 to I4, the study, the plan and the testbench runs were made (``runs/t48_166.rst``); the runs on the retimed RTL, the clock stage's check of each SRAM's lead and the first full pass come with the grade's RTL freeze.

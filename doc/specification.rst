@@ -7,6 +7,7 @@ A gap filler retransmits on the frequency it receives, so part of its output cou
 The block models that coupling path as a short complex filter, subtracts the filter's estimate from every received sample, and refines the filter once per OFDM symbol from the scattered pilots that the demodulator recovers after cancellation.
 It sits between the demodulator (west) and the transmit-path remodulator (east) and is hardened flat on IHP SG13G2 as the level ``loop_canceller``.
 Release 2.0 is the same block at 48 taps, hardened as ``loop_canceller_t48`` on an outline of its own (section Release 2.0 48-tap derivative).
+Release 2.1, in progress, is that derivative at 166.67 MHz, ``loop_canceller_t48_166`` (section Release 2.1 166.67 MHz speed grade).
 
 This document is the specification.
 The ports, registers and access outcomes are in :doc:`interface`, the chip-level rules in :doc:`integration`, and the design review in :doc:`design_review`.
@@ -1077,6 +1078,264 @@ The configuration reads the copy's own constraints, which bound the crossings of
 The configuration has no ``[frozen]`` table, since nothing is kept from a released layout, and its figures are recorded under the run name ``signoff_t48``.
 CI runs the derivative's function checks, placement, equivalence and early run beside those of release 1.0, and the function checks and model tests of the frozen 1.3 copy run outside it (``make rc-function-checks``, design review H5).
 The block's share of the static drop stays 0.5% per rail, and the drop at the chip's straps is solved again on the derivative's layout (:doc:`integration`, section Release 2.0 48-tap derivative).
+
+Release 2.1 166.67 MHz speed grade
+----------------------------------
+
+Release 2.1 is the 48-tap derivative closed at 166.67 MHz (``core_clk`` 6.0 ns), hardened as a macro of its own (``loop_canceller_t48_166``) for repeaters whose transmit path runs at that clock.
+The function at the ports is that of release 2.0, bit for bit and cycle for cycle wherever the testbench checks cycles.
+At 512/63 MS/s a sample now arrives every 20.5 cycles, against the 16 that the filter needs.
+``hclk`` stays at 20 ns and scan shift at 40 ns, and the port budgets stay in nanoseconds, because the neighbours' clock-to-output and wire delays do not shrink with the clock.
+Releases 1.0 to 2.0 stay as released.
+
+Sources and build
+^^^^^^^^^^^^^^^^^
+
+The grade's sources are those of release 2.0 with two more patches.
+``eco/t48_166_bench.patch`` touches the testbench, the request monitor, the model and the case generator only, and makes every run correct at any core period from 6.0 to 7.5 ns (section Testbench at any core period).
+``eco/t48_166.patch`` names the top module ``loop_canceller_t48_166``, sets the core period of the design file and the constraints to 6.0 ns, and derives the crossing bounds again (below).
+``make t48-166-bench-copy`` applies the release 2.0 patches and the bench patch to ``build/t48_166/bench_copy``, which holds the 2.0 RTL under the 2.0 name at 7.5 ns, and ``make t48-166-copy`` applies both patches to ``build/t48_166/copy``.
+Until the RTL freeze the grade's RTL is the unchanged 2.0 RTL under the new name.
+
+``t48_166.mk`` builds the grade in ``build/t48_166/flow`` with 2.0's outline, boxes and spare groups until its own outline is derived at the freeze.
+Placement applies the SRAMs' planned clock lead as ideal latency on their clock pins (``PLACE_MACRO_LEAD``), so that neither the reads nor the writes into the SRAMs are judged at an ideal clock (design review I2).
+Unset, as for every released layout, placement runs as before, and a rebuild from an empty build folder gave the recorded DEFs and GDS of 1.0 to 1.3 and 2.0 (``runs/t48_166.rst``).
+
+Crossing bounds
+^^^^^^^^^^^^^^^
+
+The bounds that followed the core period are derived again for 6.0 ns.
+The request, the withdrawal, the acknowledge and the two reset levels are bounded to one core period (6.0 ns), as in release 2.0 at 7.5 ns.
+That keeps each crossing's latency in whole cycles, and the core-reset rule's proof needs it (below).
+The held AHB fields (address, direction, write data) are bounded to 9.0 ns.
+The register file uses them only in a perform cycle, which begins at the ``core_clk`` edge after the one that first sampled the request and ends one period later, so the fields have at least two core periods (12 ns) from the request's arrival at its synchronizer.
+They are launched no later than the request.
+Half a period is left for the lead of the twiddle table's clock (the fields reach its pins), for the skew between the synchronizer and the capturing flops, and for the synchronizer's resolution window.
+No other register samples the fields: the tap read index, the twiddle address and write data and every register's write data are combinational from them into flops or SRAM pins that capture only in a perform cycle.
+At 6.0 ns the fields reach the read data at 6.396 ns on the study's placed layout, which one core period would not allow.
+
+Study
+^^^^^
+
+The unchanged RTL was synthesized at 6.0 ns and placed on the 2.0 outline with 2.0's settings and a clock lead of 0.7 ns on every SRAM (``make t48-166-study``, ``runs/t48_166.rst``).
+Synthesis gave 36,391 cells and 1,056,116 um2 (2.0: 35,839 and 1,047,102), and placement 47,687 cells at 49% of the core (2.0: 45,878, 48%).
+The placement repair, which aims at 0.9 ns, ended at +0.068 ns at the slow corner with no failing endpoint, and 1,895 endpoints lie below +1.0 ns.
+The early sign-off run on the placed layout passed its constraint checks.
+
+.. list-table:: Worst placed setup classes of the unchanged RTL at 6.0 ns, slow corner
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - Class
+     - Worst (ns)
+     - Endpoints below +1.0 ns
+     - Worst path
+   * - Ports
+     - +0.068
+     - 44
+     - ``ref_valid`` to the reference overrun count of ``ERRORS``, 12 cells; ``rx_valid`` likewise at +0.386
+   * - Lane multiply
+     - +0.110
+     - 97
+     - sample operand to product, 36 cells, 5.34 ns
+   * - SRAM read, at a lead of 0.7 ns
+     - +0.229
+     - 312
+     - history bank 0 to its capture register, 5.93 ns
+   * - Tap write
+     - +0.246
+     - 1,158
+     - ``update_pending`` to a tap register, 43 cells, 5.19 ns
+   * - Solver multiply
+     - +0.385
+     - 74
+     - history entry to ``product_ii``, 26 cells, 5.05 ns
+   * - SRAM input
+     - +0.442
+     - 4
+     - TMCC carrier index through the carrier order compare and the solver start to the twiddle table's write enable, 35 cells
+   * - Other
+     - +0.489
+     - 69
+     - carrier index to the pilot entry (index times 2731), 28 cells; 55 more endpoints behind the carrier order compare (TMCC vote counts, ``ERRORS`` counts, the solver start, the acknowledge)
+   * - Register readback
+     - +0.491
+     - 32
+     - TMCC carrier index through the order compare and the solver start to ``STATUS`` and the twiddle refusal in the read data, 44 cells
+   * - Tap solver
+     - +0.527
+     - 37
+     - twiddle table read data and fraction to the interpolation products, 26 cells
+   * - Lane reduction
+     - +0.538
+     - 34
+     - ``product_first`` to a lane sum, 26 cells
+   * - Echo filter
+     - +0.649
+     - 23
+     - ``input_entry`` through the estimate select to the subtract register, 25 cells
+   * - Window to lane
+     - +0.697
+     - 7
+     - ``slot`` to a lane's sample operand, 14 cells
+   * - Tap update step shift
+     - +0.768
+     - 4
+     - ``step_snapshot`` to ``tap_update_delta``, 21 cells
+
+Release 2.0 lost 0.37 ns from placement to its final stage.
+The grade's placed setup slack must therefore be at least +0.55 ns at the slow corner before its RTL freeze, which leaves 0.18 ns for a larger loss at the higher clock.
+
+Retiming plan
+^^^^^^^^^^^^^
+
+Every change keeps the cycles at the ports.
+Where a register is added, the cycle that it costs is taken out of an existing stage of the same path or falls inside a bound that the interface proves, so no visible cycle moves and the testbench needs no new parameter.
+The estimates are for the placed layout at the slow corner, from the study's cell delays.
+
+.. list-table:: Retiming by class
+   :header-rows: 1
+   :widths: 14 38 24 24
+
+   * - Class
+     - Change
+     - Cycle cost and where it goes
+     - Estimated placed slack (ns)
+   * - Ports
+     - ``rx_valid``, ``rx_i``, ``rx_q``, ``ref_valid``, ``ref_i`` and ``ref_q`` registered at the pins, unconditionally. Acceptance, holdoff and overrun are decided from the pin registers in the next cycle.
+     - The received sample's input register becomes the pin register, so the cancelled sample still leaves at a + 3, and the frame start waits one cycle less, so slot 0 stays at a + 5. The reference is written into the delay line in the cycle after its pin register, x + 1, as before. The overrun event is pending for one cycle (below).
+     - about +2.4 at the pins, +3 inside
+   * - Lane multiply
+     - The four 12 x 12 products of each lane registered before their sum.
+     - One cycle between the last slot and the estimate, within the bound on the estimate (below).
+     - about +2
+   * - SRAM read
+     - Each SRAM's lead set inside its window (below).
+     - None.
+     - +0.80 or more
+   * - Tap write
+     - The tap that the next update will change is read a cycle ahead into a register (its index is the solver's update count, which holds it in the cycle before the update), and a deferred update keeps its written value instead of its delta. The landing cycle adds and saturates from registers.
+     - None. U_t is unchanged, and a clear that lands in the cycle before forces the read-ahead tap to zero.
+     - about +1.5
+   * - Solver multiply
+     - The multiply is spread over the twiddle generator's last stage and the product stage: it starts one stage earlier from the interpolated cosine and sine and the history entry, and the quadrant's sign and swap move onto the products.
+     - None. The latency from a pass's last read to U_t stays 8 cycles.
+     - about +2
+   * - SRAM input, register readback and the order compare in Other
+     - The carrier order check (index above the last accepted one) written as a two-level compare of the index halves instead of the 13-bit compare that synthesis builds as a ripple chain (2.4 ns). ``solve_request`` takes the order of carrier 5616 from a flag that the last accepted carrier was 5616, since no accepted index exceeds 5616. The twiddle refusal is ``SOLVER_ENABLE`` alone, since a starting or running solve implies it.
+     - None; every function is the same in every cycle.
+     - about +1.5
+   * - Pilot entry in Other
+     - The pilot test takes k mod 12 from a residue tree instead of the low bits of k div 3, and the quotient (the history entry) is registered one stage later, beside the PRBS sign, which is looked up by the carrier index.
+     - None; the write request stays in cycle c + 4.
+     - about +1.5
+   * - Tap solver
+     - The fraction weight (fraction times 201) registered one stage earlier, and the accumulator's first-entry select registered once per half.
+     - None.
+     - about +1.0
+   * - Lane reduction
+     - The accumulator's first-slot select registered once per lane, and, if placement needs it, the three lane sums registered before the estimate.
+     - None, or one more cycle within the bound on the estimate.
+     - about +0.9, +2 with the reduction register
+   * - Echo filter
+     - The estimate for the next received sample selected a cycle ahead into a register, since it is complete at least six cycles before that sample can be accepted.
+     - None.
+     - about +1.0
+   * - Window to lane
+     - The slot counter kept one-hot beside its binary value.
+     - None.
+     - about +1.0
+   * - Tap update step shift
+     - No change.
+     - None.
+     - +0.77
+
+With these changes the estimated placed slack is about +0.75 ns, bounded by the tap update's step shift and the SRAM reads, against the gate of +0.55 ns.
+The estimates rest on the study's cell delays with the removed logic taken out, not on a placement of changed RTL.
+
+The overrun counts keep the model's counting cycle.
+In release 2.0 a strobe too early in cycle S counts at the end of S, an ``ERRORS`` read performed in S returns the count without it, and an ``ERRORS`` write performed in S clears the count and loses the event.
+With the strobe registered, the event is known in S + 1 and counts at its end.
+An ``ERRORS`` or ``ERRORS_RC`` read performed in S + 1 returns the count with the pending event added (saturating), a write performed in S cancels the pending event through a registered flag, and a view read performed in S restarts the count at zero, to which the event pending in S + 1 is then added, as the event of the read's own cycle was in 2.0 (design review I3).
+
+The lane multiply moves the completion of a sum by one cycle, and the optional reduction register by a second.
+The estimate for received sample k + 2 is then complete at the end of cycle a_k + 25 (a_k + 26 with the reduction register), where a_k is the pin cycle of sample k.
+It is first used in the subtract cycle of sample k + 2, a_{k+2} + 1.
+Received samples are accepted at least 16 cycles apart by the acceptance rule itself, whatever the interface offers, so a_{k+2} + 1 >= a_k + 33, and the estimate is ready with six cycles to spare.
+A frame's last accumulation and the next frame's first one stay back to back, because both move by the same cycle.
+
+SRAM clock leads
+^^^^^^^^^^^^^^^^
+
+The floor of a window is the lead at which the SRAM's worst read into its capture register meets on the study's placed layout, and the ceiling the lead at which its worst write (address, data, enables) launched by ``core_clk`` meets.
+An ideal lead moves every read and write of one SRAM alike, so the slack is linear in it, which the study checks on two leads.
+The twiddle table's ceiling is set by the carrier order compare and the solver start, which reach its enables through the twiddle refusal.
+With the refusal taken from ``SOLVER_ENABLE`` alone, the ceiling is the path from that register to the write enable, 1.95 ns on the same layout.
+The planned lead is the middle of the window, which leaves each end at least 0.80 ns for the clock stage's tap window (0.3 ns) and the later stages.
+No SRAM needs registers at its input pins.
+
+.. list-table:: Clock lead windows over the register mean (ns), placed study layout
+   :header-rows: 1
+
+   * - SRAM
+     - Floor
+     - Ceiling
+     - Planned lead
+   * - Delay line
+     - 0.00
+     - 2.27
+     - 1.15
+   * - History bank 0
+     - 0.47
+     - 2.12
+     - 1.30
+   * - History bank 1
+     - 0.05
+     - 1.82
+     - 0.95
+   * - History bank 2
+     - 0.00
+     - 1.61
+     - 0.80
+   * - History bank 3
+     - 0.02
+     - 1.88
+     - 0.95
+   * - Twiddle table
+     - 0.16
+     - 1.14, 1.95 after the plan
+     - 1.05
+
+The clock stage checks that each SRAM's lead after the tree lies inside its window less 0.3 ns at either end.
+
+Core reset at 10 core cycles per 3 hclk cycles
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The proof of the core-reset rule (section Core reset across a refused access) holds at 6.0 ns.
+The released reset is low for at least six core periods (36 ns), longer than one ``hclk`` period, so an ``hclk`` edge samples it low.
+The flag's clearing and the raising of a request are counted in ``hclk`` edges alone.
+The request and the withdrawal leave flops of the same ``hclk`` edge and keep the bound of one core period, so their synchronizers see them at most one ``core_clk`` edge apart, which the extra flop covers.
+In normal operation the core sees the withdrawal within four core edges (24 ns) of its release, while the slave needs at least five ``hclk`` edges.
+The argument takes no delay from a layout and no ratio of the clocks.
+
+Register read path
+^^^^^^^^^^^^^^^^^^
+
+The register file's read data takes the held address through the read multiplexer, within the held fields' bound of 9.0 ns (+2.27 ns on the study layout).
+Its ``core_clk`` part, the ``STATUS.SOLVE_BUSY`` bit and the twiddle refusal, follows the solver start, which the TMCC change above shortens.
+No register is added, so the crossing keeps 2.0's latency in core cycles.
+
+Testbench at any core period
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbench is locked before any RTL change, so that the retiming cannot change what judges it.
+``eco/t48_166_bench.patch`` makes it correct at any core period from 6.0 to 7.5 ns in whole picoseconds against the 20 ns ``hclk``, and a period that it cannot handle ends every run with ``BENCH FAIL`` at once.
+``hclk`` starts 3.1 ns into the run, or at the first picosecond after it that keeps the two clocks' edges apart, and the bench fails any run in which a core edge meets an ``hclk`` edge or a change of ``core_rst_n`` within 0.01 ns.
+The crossing's latency is measured as the number of ``core_clk`` edges after the ``hclk`` edge that raises the request, which does not depend on the phase of the clocks; it is 2 at 6.0 and at 7.5 ns.
+Every sweep, window, floor and watchdog that was set for 7.5 ns is derived in core cycles or from the two periods, and no check was removed, loosened or skipped; ``tb/README.rst`` gives the rules and ``runs/t48_166.rst`` each bound before and after.
+At 6.0 ns the landing reads of ``reset_ahb`` reach a landing cycle that no ``hclk`` edge reaches by stretching one low phase of ``core_clk`` by whole steps of the clocks' grid, which moves no edge of either clock against the other's grid.
+The patch was accepted on these runs (design review I4): the 2.0 RTL passes all twelve runs at 7.5 ns with 2.0's figures and at 6.0 ns, in RTL and on the synthesized netlist, where 2.0's own bench fails at 6.0 ns; every bad input of the derivative's bench fails at 6.0 ns as at 7.5 ns, with the same message; the request monitor passes on the grade's sources at both periods; and sign-off's coverage and mutants at 6.0 ns equal those at 7.5 ns.
+The grade's function is 2.0's at the ports, cycle for cycle, so the patch carries no cycle parameter.
 
 Floorplan
 =========

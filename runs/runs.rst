@@ -525,3 +525,30 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - 2.1 study, unchanged RTL at 6.0 ns on 2.0's outline, SRAM lead 0.7 ns (commit cb119c8)
+     - :doc:`t48_166`
+     - placement with spares; early sign-off run PARTIAL, its four checks passed
+     - +0.068 (placed, ideal clocks)
+     - 0
+     - +0.298 / +0.092 (ideal clocks)
+     - n/a, not routed
+     - n/a, not routed
+     - core 2.52, cells 1.223 (design area at placement)
+   * - rebuild of 1.0 to 1.3 and 2.0 from an empty build folder with the placement lead option (commit cb119c8)
+     - :doc:`t48_166`
+     - GDS of all five; every DEF and GDS as recorded
+     - n/a, not timed
+     - n/a
+     - n/a
+     - as recorded
+     - as recorded
+     - as recorded
+   * - 2.1 testbench at 7.5 and 6.0 ns on the 2.0 RTL (commit e1a0462)
+     - :doc:`t48_166`
+     - twelve runs pass at both periods in RTL and on the synthesized netlist; coverage and mutants equal at both; every bad input fails at both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
