@@ -277,17 +277,18 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the checks of every landing. The function checks run on the 1.0 sources and on the 2.0 copy, side by side,
-# and the two placements, the model tests and the benches of the bad inputs likewise. The 1.3 copy, which holds the 1.1 change too, is frozen: its function checks
-# and model tests, and those of the 1.1 copy, gave way to keep the run within 30 minutes and run by
-# rc-function-checks; make signoff still signs every released layout with its whole run.
+# the checks of every landing. The function checks run on the 1.0 sources and on the 2.1 copy at 6.0 ns, side by side,
+# and the two placements, the model tests and the benches of the bad inputs likewise. The released copies are frozen:
+# the function checks of the 2.0 copy run by t48-function, and those of the 1.3 copy, which holds the 1.1 change too,
+# with its model tests by rc-function-checks, to keep the run within 30 minutes; make signoff still signs every
+# released layout with its whole run.
 CI_BUILD := $(SCRIPTS_BUILD)/ci
 CI_JOBS ?= 7
 # two commands side by side, each with its own log, failing if either fails: $(call side_by_side,A,B,NAME)
 side_by_side = sh -c '($(1)) > $(CI_BUILD)/$(3)_a.log 2>&1 & first=$$!; ($(2)) > $(CI_BUILD)/$(3)_b.log 2>&1; second=$$?; \
 	wait $$first; first=$$?; tail -n 3 $(CI_BUILD)/$(3)_a.log $(CI_BUILD)/$(3)_b.log; test $$first -eq 0 && test $$second -eq 0'
 ci:
-	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_t48 build/signoff/early build/signoff/t48_early && mkdir -p $(CI_BUILD)
+	@rm -rf $(CI_BUILD) build/signoff/ci build/signoff/ci_t48_166 build/signoff/early build/signoff/t48_early && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
 	step() { \
 		name=$$1; shift; start=$$(date +%s); \
@@ -298,11 +299,12 @@ ci:
 			tail -n 15 $(CI_BUILD)/$$name.log | sed 's/^/    /'; \
 		fi; \
 	}; \
-	step copies $(SUBMAKE) eco-copy rc-copy t48-copy; \
+	step copies $(SUBMAKE) eco-copy rc-copy t48-copy t48-166-bench-copy t48-166-copy; \
 	step signoff-function $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
-		--out build/signoff/ci -j $(CI_JOBS),signoff run $(T48_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
-		--out build/signoff/ci_t48 -j $(CI_JOBS),function); \
+		--out build/signoff/ci -j $(CI_JOBS),signoff run $(T48_166_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
+		--out build/signoff/ci_t48_166 -j $(CI_JOBS),function); \
 	step place $(call side_by_side,$(SUBMAKE) place,$(SUBMAKE) t48-place,place); \
+	step t48-166-study $(SUBMAKE) t48-166-study study-report-fails; \
 	step equivalence $(call side_by_side,$(SUBMAKE) equivalence,$(SUBMAKE) t48-equivalence,equivalence); \
 	step signoff-early $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff/early,\
 		signoff run $(T48_CONFIG) --early $(T48_BUILD)/4_placed.def --out build/signoff/t48_early,early); \
@@ -322,6 +324,8 @@ ci:
 	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
 	step t48-copy-fails $(SUBMAKE) t48-copy-fails; \
 	step bench-fails $(call side_by_side,$(SUBMAKE) bench-rc-fails,$(SUBMAKE) bench-reset-view-fails bench-reset-request-fails,bench); \
+	step t48-166-bench-fails $(call side_by_side,$(SUBMAKE) t48-166-bench-unpatched-fails t48-166-request-monitor,\
+		$(SUBMAKE) -j 3 $(T166_BAD_INPUTS) BENCH_PERIOD_NS=6.0,grade_bench); \
 	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
 	step spare-list-fails $(SUBMAKE) spare-list-fails; \
 	step spare-state-fails $(SUBMAKE) spare-state-fails; \
