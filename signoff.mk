@@ -279,9 +279,10 @@ signoff-scripts:
 
 # the checks of every landing. The function checks run on the 1.0 sources and on the 2.1 copy at 6.0 ns, side by side,
 # and the two placements, the model tests and the benches of the bad inputs likewise. The released copies are frozen:
-# the function checks of the 2.0 copy run by t48-function, and those of the 1.3 copy, which holds the 1.1 change too,
-# with its model tests by rc-function-checks, to keep the run within 30 minutes; make signoff still signs every
-# released layout with its whole run.
+# the function checks of the 2.0 copy run by t48-function, those of the 1.3 copy, which holds the 1.1 change too,
+# with its model tests by rc-function-checks, and the bad inputs of the 1.3 and 2.0 benches by bench-rc-fails,
+# bench-reset-view-fails and bench-reset-request-fails, to keep the run within 30 minutes; the grade's locked bench
+# fails the same bad inputs at 6.0 ns here, and make signoff still signs every released layout with its whole run.
 CI_BUILD := $(SCRIPTS_BUILD)/ci
 CI_JOBS ?= 7
 # two commands side by side, each with its own log, failing if either fails: $(call side_by_side,A,B,NAME)
@@ -303,8 +304,8 @@ ci:
 	step signoff-function $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
 		--out build/signoff/ci -j $(CI_JOBS),signoff run $(T48_166_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
 		--out build/signoff/ci_t48_166 -j $(CI_JOBS),function); \
-	step place $(call side_by_side,$(SUBMAKE) place,$(SUBMAKE) t48-place,place); \
-	step t48-166-study $(SUBMAKE) t48-166-study study-report-fails; \
+	step place $(call side_by_side,$(SUBMAKE) place,$(SUBMAKE) -j 2 t48-place t48-166-study,place); \
+	step study-report-fails $(SUBMAKE) study-report-fails; \
 	step equivalence $(call side_by_side,$(SUBMAKE) equivalence,$(SUBMAKE) t48-equivalence,equivalence); \
 	step signoff-early $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff/early,\
 		signoff run $(T48_CONFIG) --early $(T48_BUILD)/4_placed.def --out build/signoff/t48_early,early); \
@@ -323,9 +324,8 @@ ci:
 	step eco-copy-fails $(SUBMAKE) eco-copy-fails; \
 	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
 	step t48-copy-fails $(SUBMAKE) t48-copy-fails; \
-	step bench-fails $(call side_by_side,$(SUBMAKE) bench-rc-fails,$(SUBMAKE) bench-reset-view-fails bench-reset-request-fails,bench); \
 	step t48-166-bench-fails $(call side_by_side,$(SUBMAKE) t48-166-bench-unpatched-fails t48-166-request-monitor,\
-		$(SUBMAKE) -j 3 $(T166_BAD_INPUTS) BENCH_PERIOD_NS=6.0,grade_bench); \
+		$(SUBMAKE) -j 3 $(T166_RTL_BAD_INPUTS) BENCH_PERIOD_NS=6.0,grade_bench); \
 	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
 	step spare-list-fails $(SUBMAKE) spare-list-fails; \
 	step spare-state-fails $(SUBMAKE) spare-state-fails; \

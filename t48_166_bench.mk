@@ -238,9 +238,12 @@ t48-166-bench-mutants-fails: $(T48_166_BENCH_COPY)/COPY.txt $(RC_MUTANTS)
 	done; \
 	exit $$status
 
-# every bad input at 7.5 and at 6.0 ns, and the unpatched bench at 6.0 ns
-T166_BAD_INPUTS := t48-166-bench-inject-fails t48-166-bench-landing-fails t48-166-bench-clip-fails t48-166-bench-rc-fails \
-	t48-166-bench-reset-view-fails t48-166-bench-reset-request-fails t48-166-bench-mutants-fails
+# every bad input at 7.5 and at 6.0 ns, and the unpatched bench at 6.0 ns; CI runs the bad RTL at 6.0 ns, and
+# leaves out the injected errors, which need the bench's ten-minute optimised build, and the hand mutants, as it
+# did for the released benches
+T166_RTL_BAD_INPUTS := t48-166-bench-landing-fails t48-166-bench-clip-fails t48-166-bench-rc-fails \
+	t48-166-bench-reset-view-fails t48-166-bench-reset-request-fails
+T166_BAD_INPUTS := t48-166-bench-inject-fails $(T166_RTL_BAD_INPUTS) t48-166-bench-mutants-fails
 t48-166-bench-fails: t48-166-bench-unpatched-fails
 	@for period in 7.5 6.0; do \
 		$(SUBMAKE) $(T166_BAD_INPUTS) BENCH_PERIOD_NS=$$period || exit 1; \
