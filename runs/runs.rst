@@ -552,3 +552,21 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - CI (``.ci/run`` with an empty ``HOME``), clean clone of commit a07186f, with the grade's every bad input at 6.0 ns
+     - :doc:`t48_166`
+     - 27 passed, 0 failed, 49 min 10 s: over the 30 minutes, so the grade's injected errors and hand mutants and the released benches' bad inputs left CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI (``.ci/run`` with an empty ``HOME``), clean clone of commit 5c5d1a9
+     - :doc:`t48_166`
+     - 26 passed, 0 failed, 24 min 48 s on an otherwise idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -376,6 +376,15 @@ Quick builds of the patched bench ran single runs at other periods: ``reset_ahb`
 The other runs were tried at 6.0 and 7.5 ns only.
 The bench ended at once with BENCH FAIL at 5.0 and 8.0 ns (outside the range), 6.0005 and 7.5001 ns (not a whole picosecond) and 6.001 and 6.05 ns (no ``hclk`` offset keeps the edges apart on their grid).
 
+CI
+==
+
+A clean clone of commit a07186f through ``.ci/run`` with an empty ``HOME`` passed all 27 steps in 49 min 10 s, with the grade's function checks at 6.0 ns in 480 s (beside 1.0's), its study in 120 s, and every bad input of its testbench at 6.0 ns, the injected errors and the six hand mutants among them, on the final patch in 1,472 s.
+That is over CI's 30 minutes.
+The injected errors need the bench's optimised build, which took 22 minutes there, and the hand mutants ran one after the other.
+Commit 5c5d1a9 therefore runs the grade's bad RTL at 6.0 ns three at a time in CI and leaves the injected errors and hand mutants to ``make t48-166-bench-fails``, as CI did for the released benches; the released 1.3 and 2.0 benches' bad inputs (334 s) left CI for their own targets, since the locked bench fails the same bad inputs; and the grade's study runs beside the 2.0 placement.
+A clean clone of commit 5c5d1a9 through ``.ci/run`` with an empty ``HOME`` then passed all 26 steps in 24 min 48 s on an otherwise idle machine: the function checks 525 s, the placements with the study 141 s, the grade's bad RTL at 6.0 ns with 2.0's bench failing and the request monitor 386 s.
+
 What failed or went unchecked
 =============================
 
