@@ -336,7 +336,7 @@ Bad inputs at both periods
 ``reset_view_keep_fields.patch`` passes on the 2.0 RTL at both periods, because the 2.0 core performs no refused request, so it is carried on the 1.3 RTL.
 At 6.0 ns the 1.3 RTL also fails ``reset_core`` at the ports (19 errors, views restarted and refused ``TWIDDLE`` writes landed by late performs), where at 7.5 ns its late performs are invisible reads; the request monitor's target therefore requires the monitor's errors and the errors of the same run without the monitor to add up to the total.
 ``+inject_error=9`` is described in ``tb/README.rst`` but is not in ``tb.mk``'s list, and was not run; ``t48-cases-fails`` does not involve the bench.
-The results of this table come from the patch of sha256 d7b3210c, except the hand mutants at 6.0 ns; the final patch differs only in the crossing measurement's branch for periods of more than three phases, which 6.0 and 7.5 ns never take.
+The final patch (884d8485) gave the same failures at both periods: at 6.0 ns in the clean-clone CI run of commit a07186f (every bad input, 1,472 s), and at 7.5 ns in a working-area run of all of them three at a time on commit fbbb37d (18 min 44 s).
 
 Request monitor on the grade's sources
 --------------------------------------
