@@ -37,7 +37,7 @@ Connections
      - Three cycles after each received sample.
    * - AHB-Lite
      - south
-     - 32-bit slave, word transfers only, 4 KB of address space. An access that reaches the core has 7 to 9 wait states (specification, section Control).
+     - 32-bit slave, word transfers only, 4 KB of address space. An access that reaches the core has 7 to 9 wait states, and a ``TWIDDLE`` read that ends with OKAY 8 to 10 (specification, section Control).
 
 .. include:: pins.rst
 
@@ -152,6 +152,7 @@ Both must stay low for at least four cycles of their own clock.
 A master whose write data register is reset by ``hreset_n`` may change ``ahb_hwdata`` as soon as ``hreset_n`` falls.
 An access that is under way when ``hreset_n`` falls reaches the core whole or not at all, and which of the two depends on when the fall comes (specification, section Resets).
 Software that resets the bus in the middle of a write can read the register back to learn whether the write landed.
+``hclk`` must run throughout a core reset, the power-up reset included, and for at least two ``hclk`` cycles after ``core_rst_n`` rises, because the block withdraws a bus request only at ``hclk`` edges (:doc:`interface`, section Resets).
 A core reset ends any waiting AHB access with ERROR.
 An AHB reset leaves the canceller running.
 
@@ -167,6 +168,10 @@ After power-up, software waits for ``STATUS.READY``, writes the twiddle table (2
 The filter covers delays D to D + TAPS - 1.
 ``PATH_DELAY`` (P) is the delay, in samples, from a cancelled sample leaving the block to the remodulator's copy of it entering as a reference sample, including the demodulator, the remodulator and any fixed pipeline between them.
 A wrong P makes the solver look for the echo at the wrong delay, and the taps then do not converge.
+The pilots lie at every third carrier, so the solver cannot tell a delay near 0, 2731 or 5461 from the received signal itself.
+Every delay from P + D to P + D + TAPS - 1, taken mod 8192, must therefore lie outside 8184 to 8 (through 0), 2724 to 2737 and 5455 to 5468.
+A tap whose delay lies in one of these bands converges on the received signal instead of the echo, and the canceller then adds an interferer.
+The bands and the leakage formula they come from are given in :doc:`specification`, section Transform, and delays close to a band also lower the cancellation.
 
 To reload the table, software clears ``SOLVER_ENABLE``, waits for ``STATUS.SOLVE_BUSY`` to read 0, writes the table and sets the enable again.
 A core reset does not clear the table.
@@ -532,7 +537,7 @@ Otherwise the 32-tap macro is smaller and draws less power.
      - 0x0000_0220, 0x800 to 0x87C
      - 0x0000_0330, 0x800 to 0x8BC
    * - Core reset
-     - ``hclk`` may stop during a core reset
+     - ``hclk`` must run through a core reset and two cycles after it
      - ``hclk`` must run through a core reset and four cycles after it
    * - Scan chains (core, ``hclk``)
      - eight of 614 to 621 flops, one of 100

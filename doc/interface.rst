@@ -78,7 +78,7 @@ Input and output delays are budgets against the mean clock arrival at the block'
      - core_clk
      - west
      - 3.0 ns
-     - cancelled sample, signed, held while ``cancel_valid`` is low
+     - cancelled sample, signed, held while ``cancel_valid`` is low, zero from a core reset until the first cancelled sample
    * - ``bus_out_valid``, ``bus_out_data``
      - out
      - 1, 96
@@ -212,9 +212,10 @@ An access that reaches the core is carried by one four-phase handshake.
 In the first cycle of the data phase the slave loads the address, the direction and the write data into held registers, provided the crossing is idle (request low and the synchronized acknowledge low); otherwise it adds wait states until it is.
 It raises the request three ``hclk`` edges after that load, unless the AHB reset has taken effect by then (:doc:`specification`, sections Control and Resets).
 The core performs the access in the first ``core_clk`` cycle in which it sees the synchronized request high: a read takes the value of that cycle, and a write lands at the end of that cycle.
-It then raises the acknowledge with the read data and an error flag held beside it.
+It raises the acknowledge at the end of that cycle, with the read data and an error flag held beside it.
+A ``TWIDDLE`` read that ends with OKAY reads the table in that cycle and raises the acknowledge two ``core_clk`` cycles later.
 The slave ends the transfer when it sees the synchronized acknowledge, drops the request, and takes no new access until the core has dropped the acknowledge and the slave has seen it low.
-An access therefore takes about five ``hclk`` cycles plus two ``core_clk`` cycles to be performed, and has 7 to 9 wait states in all.
+An access therefore takes about five ``hclk`` cycles plus two ``core_clk`` cycles to be performed, and has 7 to 9 wait states in all, or 8 to 10 for a ``TWIDDLE`` read that ends with OKAY.
 
 Resets
 ------
@@ -224,6 +225,8 @@ Their output raises the core-in-reset flag and clears the request, the held fiel
 While the flag is set, a waiting access and every new access end with ERROR.
 The flag clears two ``hclk`` edges after ``core_rst_n`` rises.
 An access that starts after that waits, if need be, until the core is out of reset, and is then performed.
+The slave acts on a core reset only at ``hclk`` edges, so ``hclk`` must run throughout a core reset, the power-up reset included, and for at least two ``hclk`` cycles after ``core_rst_n`` rises.
+Otherwise a request that the reset should have withdrawn is performed once the core leaves reset, and at power-up the core performs whatever access the crossing's flops hold.
 
 ``hreset_n`` resets the AHB protocol state synchronously, two or three ``hclk`` edges after it falls, and releases it at the first edge at which it is high again, so a transfer in the first cycle after the release is taken.
 The crossing keeps running through an AHB reset: an access whose request was raised is performed once in the core and its handshake completes, while its response is lost if the reset takes effect before the end of its OKAY cycle.
@@ -500,7 +503,7 @@ Release 2.0 at 48 taps
 ======================
 
 ``loop_canceller_t48`` has the ports, budgets, responses, crossing, register map and rules of release 1.3, with TAPS = 48.
-Its resets differ in one respect: the slave follows the core's released reset and the core waits for the slave's withdrawal after a core reset, which needs ``hclk`` running through a core reset (section Resets).
+Its resets differ in one respect: the slave follows the core's released reset and the core waits for the slave's withdrawal after a core reset, which needs ``hclk`` running for four ``hclk`` cycles after ``core_rst_n`` rises instead of two (section Resets).
 Only the registers below follow the tap count.
 
 .. list-table::

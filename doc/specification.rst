@@ -247,8 +247,8 @@ The segment's mask bit becomes 1 when the layer that holds its own segment numbe
 Found frames change the mask and ``TMCC_LAYERS`` at the end of cycle c + 1 for a symbol start accepted in cycle c.
 When several segments find a frame on the same symbol start, ``TMCC_LAYERS`` takes the fields of the one with the lowest segment number, and its valid bit is set.
 
-Each segment counts the bits it has decided since its last found frame, saturating at 255.
-When that count reaches 205, the segment's mask bit clears, so a segment that loses its TMCC is dropped one frame (204 symbols) later.
+Each segment counts the bits it has decided after the bit that completed its last found frame, saturating at 255.
+The segment's mask bit clears when that count reaches 205, which is one decided bit after the next frame would have been found.
 After reset the mask, the counts, the registers h and ``TMCC_LAYERS`` are zero.
 
 Pilot extraction and history
@@ -326,6 +326,18 @@ The pass forms
 where H(m) is the history entry, taken as zero when the mask snapshot has a 0 for the segment of carrier 3m, and T is the twiddle below.
 In components, A_re = sum(H_I T_re - H_Q T_im) and A_im = sum(H_I T_im + H_Q T_re), each in a 42-bit accumulator that cannot overflow.
 
+Pilots at every third carrier make the transform periodic in 8192/3 samples, so a pass whose d_t lies near 0, 2731 or 5461 takes in the received signal, which the pilots carry at delay 0.
+For a flat received signal with every segment coherent, the leakage into pass t is
+
+    abs(sum over m of exp(j 2 pi (3m - 2808) d_t / 8192)) / 1872,
+
+which is 1 at d_t = 0 and 0.92 at 2731 and 5461.
+It exceeds 0.056 (25 dB down, the deeper end of the residual echo that section Tap update gives) at 35 delays, every one of them within the bands of d_t from 8184 through 0 to 8, from 2724 to 2737 and from 5455 to 5468.
+The tap of such a pass converges on the received signal instead of the coupling path, so the filter subtracts an echo that the loop does not hold and the canceller adds an interferer.
+The bands are computed from the formula above for a coupling echo as strong as the received signal.
+A weaker echo widens them, and the leakage of passes just outside them adds up over the filter and also limits the cancellation.
+The block accepts every P and D, so P + D to P + D + TAPS - 1 (mod 8192) is checked against the bands at integration (:doc:`integration`, section Software).
+
 Twiddle
 -------
 
@@ -353,7 +365,7 @@ The shift of 26 makes delta about 1.22 x 2^-m times the residual echo in tap uni
 Update t lands at the end of cycle U_t = S + 1872 (t + 1) + 8, unless the frame rule of the echo filter defers it, and uses the tap value of its landing cycle.
 An update lands only when ``CONTROL.SOLVER_ENABLE`` is 1 in its landing cycle.
 The first cycle in which the enable is 0 ends the solve, and no later update of that solve lands.
-``STATUS.SOLVE_COUNT`` counts solves whose last update landed.
+``STATUS.SOLVE_COUNT`` counts solves whose last update landed, including a solve whose last update is lost to a tap clear in its landing cycle.
 
 With the default step (m = 3) an update rounds to zero once the measured residual is below about 3.3 tap LSB, so the residual echo settles about 20 to 25 dB below the coupling echo in the model's closed loop (``model/test_model.py``, 30 symbols at D = 8, 64 and 255), where a loop without rounding would go on falling.
 A smaller m lowers that floor at the cost of noise in the taps.
@@ -462,8 +474,10 @@ A fall of ``hreset_n`` just before E0 can be missed by the first flop of its cop
      - performed in the ``core_clk`` cycle that ends 15 to 22.5 ns after E3, or one cycle later when the first flop of the request synchronizer resolves late
    * - Whole transfer
      - 7 or 8 wait states, and 9 when a synchronizer flop resolves late
+   * - Whole ``TWIDDLE`` read that ends with OKAY
+     - acknowledged at the end of the second ``core_clk`` cycle after the one in which it is performed, 30 to 37.5 ns after E3, so 8 wait states at every phase, 9 when a synchronizer flop resolves late and 10 when the request's and the acknowledge's both do
    * - Back-to-back accesses
-     - performed 24 to 35 ``core_clk`` cycles apart at 7.5 ns and 20 ns
+     - performed 24 to 35 ``core_clk`` cycles apart at 7.5 ns and 20 ns, and 26 to 37 after a ``TWIDDLE`` read that ends with OKAY
 
 Resets
 ======
@@ -817,7 +831,7 @@ The argument needs no delay from a layout, only the bound of one ``core_clk`` pe
 
 The slave's flag now clears two ``hclk`` edges after the core's release instead of two after ``core_rst_n`` rises, which is at most two ``core_clk`` cycles later, and an access that arrives meanwhile ends with ERROR as before.
 In normal operation the core is ready to perform long before the slave can raise its first request, because it sees ``core_reset_withdrawn`` within four ``core_clk`` edges of its release while the slave needs at least five ``hclk`` edges.
-The rule costs one condition on integration: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises (section Resets).
+The rule lengthens the condition on integration: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises (section Resets), where release 1.3 needs two.
 In ``reset_core`` the derivative's testbench sweeps short core resets across refused view reads and ``TWIDDLE`` writes, and its request monitor (``tb/tb_request_probe.sv``, compiled by ``make bench-reset-request-fails`` and not by sign-off's bench, whose gate-level runs have no such names) asserts that no request raised before the core's release, or already withdrawn, is performed (design review H6).
 
 Size
