@@ -356,6 +356,8 @@ include read_clear.mk
 include masks.mk
 include t48_copy.mk
 include t48.mk
+include fix_copy.mk
+include fix_bench.mk
 include t48_166_copy.mk
 include t48_166.mk
 include t48_166_bench.mk

@@ -257,13 +257,14 @@ bench-reset-view-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RR_BENCH_PATCH) 
 
 # The request monitor of reset_core, whose probes inside the design are bound from the bench's
 # tb_request_probe.sv, a file that sign-off's bench leaves out. reset_core must fail on the 1.3 RTL, with the
-# monitor's errors alone, and pass on the 2.0 copy. The copy is a prerequisite in t48_copy.mk, which make
-# reads after this file.
+# monitor's errors alone, and pass on the 2.0 and 1.3.1 copies. The copies are prerequisites in t48_copy.mk and
+# fix_copy.mk, which make reads after this file.
 RR_BUILD := build/reset_request
 RR_T48 = $(T48_COPY)
+RR_FIX = $(FIX_COPY)
 .PHONY: bench-reset-request-fails
 bench-reset-request-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RR_BENCH_PATCH)
-	rm -rf $(RR_BUILD)/rtl_1.3 $(RR_BUILD)/rtl_2.0 && mkdir -p $(RR_BUILD)/rtl_1.3 $(RR_BUILD)/rtl_2.0
+	rm -rf $(RR_BUILD)/rtl_1.3 $(RR_BUILD)/rtl_2.0 $(RR_BUILD)/rtl_1.3.1 && mkdir -p $(RR_BUILD)/rtl_1.3 $(RR_BUILD)/rtl_2.0 $(RR_BUILD)/rtl_1.3.1
 	cp -r $(RC_COPY)/tb $(RR_BUILD)/rtl_1.3/tb
 	patch -s -p1 -d $(RR_BUILD)/rtl_1.3 < $(RV_BENCH_PATCH)
 	patch -s -p1 -d $(RR_BUILD)/rtl_1.3 < $(RR_BENCH_PATCH)
@@ -289,4 +290,13 @@ bench-reset-request-fails: $(RC_COPY)/COPY.txt $(RV_BENCH_PATCH) $(RR_BENCH_PATC
 		grep -m 5 '^ERROR' $$log; echo "bench-reset-request-fails: reset_core failed on the 2.0 RTL"; exit 1; fi; \
 	grep '^short core resets across' $$log || exit 1; \
 	grep '^request monitor: [0-9]* requests high at a core release in the run, 0 performed after rising before the release, 0 performed after their withdrawal$$' $$log || exit 1
-	@echo "bench-reset-request-fails: reset_core failed on the 1.3 RTL on the request monitor alone and passed on the 2.0 RTL, as it must"
+	$(MAKE) --no-print-directory -f tb.mk BENCH_SRC=$(RR_FIX)/ BENCH_LIST=$(RR_FIX)/rtl/files.f \
+		BENCH_BUILD=$(RR_BUILD)/rtl_1.3.1 BENCH_OPTIONS='$(BENCH_QUICK) $(RR_FIX)/tb/tb_request_probe.sv' \
+		$(RR_BUILD)/rtl_1.3.1/obj/tb_sim
+	@log=$(RR_BUILD)/rtl_1.3.1/reset_core.log; \
+	if ! $(RR_BUILD)/rtl_1.3.1/obj/tb_sim +test=reset_core +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+			|| [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+		grep -m 5 '^ERROR' $$log; echo "bench-reset-request-fails: reset_core failed on the 1.3.1 RTL"; exit 1; fi; \
+	grep '^short core resets across' $$log || exit 1; \
+	grep '^request monitor: [0-9]* requests high at a core release in the run, 0 performed after rising before the release, 0 performed after their withdrawal$$' $$log || exit 1
+	@echo "bench-reset-request-fails: reset_core failed on the 1.3 RTL on the request monitor alone and passed on the 2.0 and 1.3.1 RTL, as it must"
