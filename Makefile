@@ -357,6 +357,7 @@ include masks.mk
 include t48_copy.mk
 include t48.mk
 include fix_copy.mk
+include fix.mk
 include fix_bench.mk
 include t48_166_copy.mk
 include t48_166.mk

@@ -201,9 +201,10 @@ reset-trunk-fails:
 
 # the 1.0 layout rebuilt to GDS and signed, the clip_count ECO applied to it and signed, the spares added to
 # that and signed, the read-and-clear views rewired from the spares in metal and signed, with the hand-off
-# views written from the 1.3 layout, and the 48-tap derivative built on its own outline and signed with its
-# views in a folder of their own; then the project's scripts on all five layouts, of which the first signs
-# each set of views with its own run's verdict
+# views written from the 1.3 layout, the 48-tap derivative built on its own outline and signed with its
+# views in a folder of their own, and releases 1.3.1 and 2.0.1 laid out again from their mended copies and
+# signed likewise; then the project's scripts on all seven layouts, of which the first signs each set of views
+# with its own run's verdict
 SIGNOFF_STEPS := handoff-sign handoff-sign-fails handoff-timing handoff-timing-fails handoff-antenna-fails \
 	check-floorplan-final scan-shift four-state route-ratio clock-report clock-report-fails reset-trunk reset-trunk-fails \
 	ir-straps ir-straps-fails pin-table-check pin-table-fails
@@ -241,12 +242,18 @@ signoff:
 	$(SUBMAKE) signoff-run $(RC_VARS)
 	$(SUBMAKE) t48-layout
 	$(SUBMAKE) t48-handoff t48-signoff-run
+	$(SUBMAKE) fix-layout
+	$(SUBMAKE) fix-handoff fix-signoff-run
+	$(SUBMAKE) t48-fix-layout
+	$(SUBMAKE) t48-fix-handoff t48-fix-signoff-run
 	@status=0; \
 	echo "scripts on the 1.0 layout"; $(SUBMAKE) signoff-scripts $(BASE_VARS) || status=1; \
 	echo "scripts on the $(ECO_NAME) layout"; $(SUBMAKE) signoff-scripts $(ECO_VARS) || status=1; \
 	echo "scripts on the spare layout"; $(SUBMAKE) signoff-scripts $(SPARE_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(SPARE_STEPS)' || status=1; \
 	echo "scripts on the $(RC_NAME) layout"; $(SUBMAKE) signoff-scripts $(RC_VARS) SIGNOFF_STEPS='$(SIGNOFF_STEPS) $(RC_STEPS)' || status=1; \
 	echo "scripts on the 48-tap layout"; $(SUBMAKE) t48-scripts || status=1; \
+	echo "scripts on the 1.3.1 layout"; $(SUBMAKE) fix-scripts || status=1; \
+	echo "scripts on the 2.0.1 layout"; $(SUBMAKE) t48-fix-scripts || status=1; \
 	exit $$status
 
 # one whole run of the named configuration, its log and exit status kept for the scripts
@@ -277,9 +284,10 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the checks of every landing. The function checks run on the 1.0 sources and on the 2.1 copy at 6.0 ns, side by side,
+# the checks of every landing. The function checks run on the 1.3.1 copy and on the 2.1 copy at 6.0 ns, side by side,
 # and the two placements, the model tests and the benches of the bad inputs likewise. The released copies are frozen:
-# the function checks of the 2.0 copy run by t48-function, those of the 1.3 copy, which holds the 1.1 change too,
+# the function checks of the 1.0 sources run by base-function, of the 2.0 copy by t48-function, of the 2.0.1 copy by
+# t48-fix-function, those of the 1.3 copy, which holds the 1.1 change too,
 # with its model tests by rc-function-checks, and the bad inputs of the 1.3 and 2.0 benches by bench-rc-fails,
 # bench-reset-view-fails and bench-reset-request-fails, to keep the run within 30 minutes; the grade's locked bench
 # fails the same bad inputs at 6.0 ns here, and make signoff still signs every released layout with its whole run.
@@ -300,8 +308,8 @@ ci:
 			tail -n 15 $(CI_BUILD)/$$name.log | sed 's/^/    /'; \
 		fi; \
 	}; \
-	step copies $(SUBMAKE) eco-copy rc-copy t48-copy t48-166-bench-copy t48-166-copy; \
-	step signoff-function $(call side_by_side,signoff run $(SIGNOFF_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
+	step copies $(SUBMAKE) eco-copy rc-copy t48-copy fix-copy t48-fix-copy t48-166-bench-copy t48-166-copy; \
+	step signoff-function $(call side_by_side,signoff run $(FIX_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
 		--out build/signoff/ci -j $(CI_JOBS),signoff run $(T48_166_CONFIG) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
 		--out build/signoff/ci_t48_166 -j $(CI_JOBS),function); \
 	step place $(call side_by_side,$(SUBMAKE) place,$(SUBMAKE) -j 2 t48-place t48-166-study,place); \
@@ -311,7 +319,7 @@ ci:
 		signoff run $(T48_CONFIG) --early $(T48_BUILD)/4_placed.def --out build/signoff/t48_early,early); \
 	step check-floorplan $(SUBMAKE) check-floorplan check-floorplan-fails; \
 	step t48-check-floorplan $(SUBMAKE) t48-check-floorplan; \
-	step model-tests $(call side_by_side,$(MAKE) --no-print-directory -f model.mk model-test,$(SUBMAKE) t48-model-test,model); \
+	step model-tests $(call side_by_side,$(SUBMAKE) fix-model-test,$(SUBMAKE) t48-fix-model-test,model); \
 	step t48-cases-fails $(SUBMAKE) t48-cases-fails; \
 	step scan-shift $(SUBMAKE) scan-shift; \
 	step scan-shift-fails $(SUBMAKE) scan-shift-fails; \
@@ -324,6 +332,7 @@ ci:
 	step eco-copy-fails $(SUBMAKE) eco-copy-fails; \
 	step rc-copy-fails $(SUBMAKE) rc-copy-fails; \
 	step t48-copy-fails $(SUBMAKE) t48-copy-fails; \
+	step fix-copy-fails $(SUBMAKE) fix-copy-fails; \
 	step t48-166-bench-fails $(call side_by_side,$(SUBMAKE) t48-166-bench-unpatched-fails t48-166-request-monitor,\
 		$(SUBMAKE) -j 3 $(T166_RTL_BAD_INPUTS) BENCH_PERIOD_NS=6.0,grade_bench); \
 	step spare-reach-fails $(SUBMAKE) spare-reach-fails; \
@@ -332,6 +341,11 @@ ci:
 	step spare-state-checks-fails $(SUBMAKE) spare-state-checks-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the 1.0 sources' function checks, out of CI
+.PHONY: base-function
+base-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/base_function -j $(SIGNOFF_JOBS)
 
 # the frozen 1.3 copy's function checks and model tests, out of CI
 .PHONY: rc-function-checks

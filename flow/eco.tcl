@@ -25,9 +25,49 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
+global_route -start_incremental
+
+# Where the outline sets eco_macro_chain_reach (um), a chain of single-load buffers between an SRAM output and
+# the one register that it feeds is removed when that register lies within the reach of the pin: repair at
+# placement can leave such a chain legalized outside the capture box, with a long wire on the SRAM's pin.
+set rejoined {}
+if {[info exists eco_macro_chain_reach]} {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set chain {}
+            set sink NULL
+            while {1} {
+                set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+                if {[llength $loads] != 1} { set sink NULL; break }
+                set sink [lindex $loads 0]
+                set cell [$sink getInst]
+                if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
+                lappend chain [$cell getName]
+                set net [[$cell findITerm X] getNet]
+                if {$net eq "NULL"} { set sink NULL; break }
+            }
+            if {$sink eq "NULL" || [llength $chain] == 0} continue
+            set pin_box [$iterm getBBox]
+            set sink_box [$sink getBBox]
+            set reach [expr {(abs([$pin_box xCenter] - [$sink_box xCenter]) + abs([$pin_box yCenter] - [$sink_box yCenter])) / 1000.0}]
+            if {$reach <= $eco_macro_chain_reach} {
+                lappend chained {*}$chain
+                lappend rejoined [list $inst [$iterm getMTerm]]
+                puts [format "eco: %s/%s, %d buffers to %s at %.1f um" [$inst getName] [[$iterm getMTerm] getName] \
+                    [llength $chain] [[$sink getInst] getName] $reach]
+            }
+        }
+    }
+    if {[llength $chained] > 0} { remove_buffers {*}$chained }
+    puts "eco: [llength $chained] buffers removed from [llength $rejoined] SRAM output chains"
+}
+
 # slew and load with scan enable and test mode free, whose constant nets show no slew in the functional
 # mode, then setup, then hold with the SRAM margin
-global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 read_sdc $::env(FLOW_SDC)
@@ -58,6 +98,11 @@ foreach inst $changed {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
+}
+foreach pin $rejoined {
+    set net [[lindex $pin 0] findITerm [[lindex $pin 1] getName]]
+    set net [$net getNet]
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

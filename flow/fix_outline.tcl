@@ -1,0 +1,7 @@
+# Release 1.3.1: release 1.0's outline, boxes and macros, with the derivative's spare groups built in at placement
+source [file join [file dirname [info script]] outline.tcl]
+set spare_settings flow/t48_spare_settings.tcl
+set spare_groups_planned 43
+# the last repairs rejoin an SRAM output to its capture register where placement repair strung a chain of
+# buffers out of the capture box (bank 1's A_DOUT[35] drove 452 um of wire, over the pin's 64 fF)
+set eco_macro_chain_reach 200.0
