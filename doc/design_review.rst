@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each row below is a fault they showed with a concrete case, the change made to the plan, and the test or run that covers it.
-Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout), rows H1 to H5 from the reading of the release 2.0 plan (the 48-tap derivative on an outline of its own), rows H6 and H7 from the reading of its first full pass, and rows I1 to I4 from the reading of the release 2.1 plan (the derivative at 166.67 MHz).
+Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the reading of the release 1.1 plan (the ``CLIP_COUNT`` register as a functional ECO on the signed 1.0 layout), rows F1 to F3 from the reading of the release 1.2 plan (spare cells in the signed 1.1 layout), rows G1 to G3 from the reading of the release 1.3 plan (the read-and-clear views as a metal-only change of the signed 1.2 layout), rows H1 to H5 from the reading of the release 2.0 plan (the 48-tap derivative on an outline of its own), rows H6 and H7 from the reading of its first full pass, rows I1 to I4 from the reading of the release 2.1 plan (the derivative at 166.67 MHz), and rows J1 to J3 from two faults found in the signed releases 1.3 and 2.0 and the layouts that mend them (releases 1.3.1 and 2.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +205,21 @@ Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the r
      - high
      - Every sweep, window, floor, watchdog and bound of the testbench is derived in core cycles, and no check is removed, loosened or skipped (specification, section Release 2.1, Testbench at any core period). The patch is accepted only when every bad input fails at 6.0 ns as at 7.5 ns and sign-off's coverage and mutants at 6.0 ns are no lower than at 7.5 ns; the request monitor runs on the grade's sources in CI.
      - ``make t48-166-bench-fails``: every bad input fails at 7.5 and at 6.0 ns with the same message, and 2.0's own bench fails at 6.0 ns; ``make t48-166-request-monitor`` passes on the grade's sources at both periods, in CI; sign-off's coverage (99.88% of lines, 98.69% of branches) and mutants (28 of 30, 20 of 20) are equal at both periods; the twelve runs pass at both periods in RTL and on the synthesized netlist (``runs/t48_166.rst``)
+   * - J1
+     - ``ERRORS.CARRIER_ORDER`` counted an order error at the end of the cycle after its carrier, from the carrier's input register, while the specification counts every error event in its own cycle; an ``ERRORS`` write performed in the carrier's cycle did not clear it, and an ``ERRORS_RC`` read took it a read late. The testbench placed its carriers a cycle early to match the RTL, so no run saw it.
+     - medium
+     - The TMCC decoder checks the offered carrier at the port against the state that the carrier before it leaves, the carrier in the input register included; acceptance and every other carrier timing stay (specification, section Releases 1.3.1 and 2.0.1). The testbench places each order error in the carrier's own cycle.
+     - ``reset_ahb``'s order-error test: an ``ERRORS`` write and an ``ERRORS_RC`` read performed in the cycle of each kind of order error and in the cycles either side, a dropped carrier two cycles either side of a write, and carriers a cycle apart; ``make bench-order-fails`` fails it on the 1.3 and 2.0 RTL and on a check against the stored carrier alone (``tests/cases/carrier_order_last_index.patch``)
+   * - J2
+     - The 32-tap releases let a core reset of the minimum length release the core before the slave withdraws a request that the reset refused, so the core could perform an access that the bus was answered ERROR for.
+     - high
+     - Release 1.3.1 takes release 2.0's core-reset rule (specification, section Release 2.0 48-tap derivative, Core reset across a refused access), with its proof, crossings and the integration rule on ``hclk``.
+     - ``make bench-reset-request-fails``: the short-reset sweep of ``reset_core`` at the specified minimum with the request monitor fails on the 1.3 RTL and passes on the 1.3.1 and 2.0 RTL; sign-off's crossing check on release 1.3.1
+   * - J3
+     - Laid out again on release 1.0's outline with spare groups at placement, release 1.3.1 left one SRAM read net strung through repair buffers outside its capture box, 83 fF on a pin whose limit is 64 fF.
+     - medium
+     - The final stage rejoins an SRAM output to the one register that it feeds within a reach that the outline file sets (200 um on release 1.0's outline), removing the chain of single-load buffers between them (specification, section Releases 1.3.1 and 2.0.1, Layouts).
+     - sign-off's electrical check on release 1.3.1; the 2.0.1 layout, where the reach is unset, and a rerun of the final stage of 2.0.1 with the changed script gave the same DEF
 
 The same reading found that the integration notes advised keeping ``base_layers`` beside ``logic``, which a metal-only change of function cannot do; the notes are corrected in release 1.3 (section Spare cells).
 

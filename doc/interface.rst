@@ -485,7 +485,7 @@ Where requests meet
    * - A tap read and a tap update in one cycle
      - The read returns the value before the update.
    * - A write to ``ERRORS`` and a counted event in one cycle, or a write to ``CLIP_COUNT`` (release 1.1) and a counted sample in one cycle
-     - The write wins and the event or sample is not counted; the count reads zero after the write. A sample that leaves with ``cancel_valid`` high in cycle c is counted in cycle c + 1, so a ``CLIP_COUNT`` write performed in cycle c + 1 loses that sample, and one performed in cycle c clears the count before it, and the sample counts as the first.
+     - The write wins and the event or sample is not counted; the count reads zero after the write. An order error counts in the cycle in which its carrier is sampled (in releases 1.0 to 2.0, one cycle later; releases 1.3.1 and 2.0.1 mend it), an overrun in the cycle of its strobe. A sample that leaves with ``cancel_valid`` high in cycle c is counted in cycle c + 1, so a ``CLIP_COUNT`` write performed in cycle c + 1 loses that sample, and one performed in cycle c clears the count before it, and the sample counts as the first.
    * - A view read (release 1.3) performed in cycle p and an event counted in cycle p
      - The value returned does not hold the event, and the count restarts at 1 with it. For ``CLIP_COUNT_RC`` this is a sample that left in cycle p - 1.
    * - A view read performed in cycle p and an event counted in cycle p - 1
@@ -498,6 +498,13 @@ Where requests meet
      - The reference counts in W for the frame that the received sample starts.
    * - A symbol start that finds a frame, and the carriers around it
      - The mask and ``TMCC_LAYERS`` change at the end of cycle c + 1 for a symbol start accepted in cycle c. The symbol-start carrier itself uses the old mask, and every later carrier the new one.
+
+Releases 1.3.1 and 2.0.1
+========================
+
+``loop_canceller`` release 1.3.1 has the ports, budgets, responses, crossing, register map and rules of release 1.3, and ``loop_canceller_t48`` release 2.0.1 those of release 2.0.
+In both an order error counts in ``ERRORS.CARRIER_ORDER`` in the cycle in which its carrier is sampled, so an ``ERRORS`` write or a view read performed in that cycle wins over it (section Where requests meet).
+Release 1.3.1 has the resets of release 2.0: the slave follows the core's released reset and the core waits for the slave's withdrawal after a core reset, which needs ``hclk`` running for four ``hclk`` cycles after ``core_rst_n`` rises (section Resets).
 
 Release 2.0 at 48 taps
 ======================

@@ -7,6 +7,7 @@ A gap filler retransmits on the frequency it receives, so part of its output cou
 The block models that coupling path as a short complex filter, subtracts the filter's estimate from every received sample, and refines the filter once per OFDM symbol from the scattered pilots that the demodulator recovers after cancellation.
 It sits between the demodulator (west) and the transmit-path remodulator (east) and is hardened flat on IHP SG13G2 as the level ``loop_canceller``.
 Release 2.0 is the same block at 48 taps, hardened as ``loop_canceller_t48`` on an outline of its own (section Release 2.0 48-tap derivative).
+Releases 1.3.1 and 2.0.1 mend the order-error count and, at 32 taps, the core reset across a refused access (section Releases 1.3.1 and 2.0.1).
 Release 2.1, in progress, is that derivative at 166.67 MHz, ``loop_canceller_t48_166`` (section Release 2.1 166.67 MHz speed grade).
 
 This document is the specification.
@@ -524,7 +525,7 @@ The response is lost for every fall in a cycle that ends at or before the first 
 Both resets must be held for at least four cycles of their own clock.
 ``test_mode`` bypasses the reset synchronizer, so that ``core_rst_n`` drives the reset of every core flop directly in test.
 
-In release 2.0 the AHB slave follows the core's released reset instead of ``core_rst_n``, and after a core reset the core performs no access until it has seen the slave withdraw the requests that the reset refused (section Release 2.0 core reset across a refused access).
+In releases 2.0, 2.0.1 and 1.3.1 the AHB slave follows the core's released reset instead of ``core_rst_n``, and after a core reset the core performs no access until it has seen the slave withdraw the requests that the reset refused (section Release 2.0 core reset across a refused access).
 ``hclk`` must then run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises, since a core reset that the slave does not see leaves every later access waiting until the next core reset.
 
 Pass-through
@@ -817,7 +818,7 @@ In release 1.3 the slave learns of a core reset through two ``hclk`` flops on ``
 A core reset of the minimum four cycles can therefore release the core before the slave has withdrawn a request that the reset refused.
 The core then performs that request while the slave clears its held fields, and a refused read of ``ERRORS_RC`` can restart the count although the bus got ERROR.
 The testbench's sweep of short core resets has the 1.3 RTL perform 294 of its requests after the core's release at zero delay (as reads of word 0), and the timing query on the first pass's layout puts the corruption of ``ERRORS`` within reach once the core's capture comes less than about 3.9 ns after the withdrawal (``runs/t48.rst``).
-The fault lies in the protocol, so ``eco/t48.patch`` mends it in the derivative's RTL after its freeze, and the 32-tap releases keep the case listed.
+The fault lies in the protocol, so ``eco/t48.patch`` mends it in the derivative's RTL after its freeze, and release 1.3.1 takes the same change (section Releases 1.3.1 and 2.0.1).
 
 Two changes close it.
 The slave's core-in-reset flag is taken from the core's released reset (``u_reset_sync``) instead of ``core_rst_n``, and in the same register stage that clears the request the slave raises ``core_reset_withdrawn`` for as long as the flag is set.
@@ -831,7 +832,7 @@ The argument needs no delay from a layout, only the bound of one ``core_clk`` pe
 
 The slave's flag now clears two ``hclk`` edges after the core's release instead of two after ``core_rst_n`` rises, which is at most two ``core_clk`` cycles later, and an access that arrives meanwhile ends with ERROR as before.
 In normal operation the core is ready to perform long before the slave can raise its first request, because it sees ``core_reset_withdrawn`` within four ``core_clk`` edges of its release while the slave needs at least five ``hclk`` edges.
-The rule lengthens the condition on integration: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises (section Resets), where release 1.3 needs two.
+The rule lengthens the condition on integration: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises (section Resets), where release 1.3 needs two and release 1.3.1 four.
 In ``reset_core`` the derivative's testbench sweeps short core resets across refused view reads and ``TWIDDLE`` writes, and its request monitor (``tb/tb_request_probe.sv``, compiled by ``make bench-reset-request-fails`` and not by sign-off's bench, whose gate-level runs have no such names) asserts that no request raised before the core's release, or already withdrawn, is performed (design review H6).
 
 Size
@@ -1092,6 +1093,51 @@ The configuration reads the copy's own constraints, which bound the crossings of
 The configuration has no ``[frozen]`` table, since nothing is kept from a released layout, and its figures are recorded under the run name ``signoff_t48``.
 CI runs the derivative's function checks, placement, equivalence and early run beside those of release 1.0, and the function checks and model tests of the frozen 1.3 copy run outside it (``make rc-function-checks``, design review H5).
 The block's share of the static drop stays 0.5% per rail, and the drop at the chip's straps is solved again on the derivative's layout (:doc:`integration`, section Release 2.0 48-tap derivative).
+
+Releases 1.3.1 and 2.0.1
+------------------------
+
+Release 1.3.1 (``loop_canceller``, 32 taps) and release 2.0.1 (``loop_canceller_t48``, 48 taps) mend two faults of the released RTL and change nothing else at the ports.
+A chip takes them in place of releases 1.3 and 2.0.
+
+Order errors in the carrier's cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An order error (a dropped carrier, or a symbol start whose index skips) counts in ``ERRORS.CARRIER_ORDER`` at the end of the cycle in which its carrier is sampled, as the reference model counts it (``model/README.rst``, section Readings of the specification), so an ``ERRORS`` write or a view read performed in that cycle wins over it as over a strobe's overrun.
+Releases 1.0 to 2.0 flag the error from the carrier's input register and count it one cycle later.
+The TMCC decoder checks the offered carrier at the port against the state that the carrier before it leaves: the last accepted index, the symbol index and whether a symbol has started, each taken from the input register when the carrier there is being accepted in the same cycle and not yet stored.
+The checks are those of acceptance, which stays on the registered carrier, so the mask change at c + 1, the pilot write at c + 4 and the solve request at c_L keep their cycles.
+The compare adds a path from ``carrier_index`` through a 13-bit compare and the counter's increment to ``CARRIER_ORDER``, within the carrier ports' budget of 2.8 ns inside the block; it is the worst path of the 2.0.1 layout (``runs/fix.rst``).
+
+Core reset across a refused access in release 1.3.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3.1 takes the core-reset rule of release 2.0 (section Release 2.0 48-tap derivative, Core reset across a refused access) with the same five flops, the same crossing bounds and the same proof, so a core reset of the minimum four cycles refuses an access that it catches and the core never performs it.
+``hclk`` must then run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises, as in release 2.0.
+Release 1.3 keeps its rule and its case of a short core reset across a refused access.
+
+Sources and build
+^^^^^^^^^^^^^^^^^
+
+``eco/reset_request.patch`` carries release 2.0's core-reset rule to the 32-tap sources: the RTL of the AHB slave, the register file and the top, the crossing constraints, and the testbench's short-reset sweep with refused ``TWIDDLE`` writes, its request monitor and its accesses around the release.
+``eco/carrier_order.patch`` holds the TMCC decoder's change and the testbench's order-error test, and applies to both sizes.
+``make fix-copy`` applies ``eco/clip_count.patch``, ``eco/read_clear.patch``, ``eco/reset_request.patch`` and ``eco/carrier_order.patch`` to ``build/fix/copy``; ``make t48-fix-copy`` applies ``eco/clip_count.patch``, ``eco/read_clear.patch``, ``eco/t48.patch`` and ``eco/carrier_order.patch`` to ``build/t48_fix/copy``.
+The model needs no change, since it counts the error in the carrier's cycle.
+
+Layouts
+^^^^^^^
+
+Each copy is laid out again by the release 1.0 flow in a build folder of its own (``make fix-layout``, ``make t48-fix-layout``): release 1.3.1 on release 1.0's outline (``flow/fix_outline.tcl``), release 2.0.1 on the derivative's.
+Both take the derivative's spare groups at placement, so the 32-tap layout has spare groups built in by the rules of release 2.0 instead of the 37 groups that release 1.2 added to a routed layout.
+The outline, pins, SRAM places, grid and modes are those of the release each one mends, while every layer of the layout and every view is new, so a chip takes the new GDS, LEF, netlist, parasitics, timing views and spare list whole.
+On release 1.0's outline placement repair strung one SRAM read net, bank 1's ``A_DOUT[35]``, through buffers legalized outside its capture box, and the routed net loaded the pin with 83 fF against its limit of 64 fF.
+The final stage therefore removes, where the outline file sets a reach (``eco_macro_chain_reach``, 200 um on release 1.0's outline and unset elsewhere), every chain of single-load buffers between an SRAM output and the one register that it feeds within that reach of the pin; on release 1.3.1 it removed four buffers of that net, which then runs 160 um to its register.
+
+Sign-off
+^^^^^^^^
+
+``signoff/loop_canceller_fix.toml`` judges release 1.3.1 with release 1.0's locked limits, and ``signoff/loop_canceller_t48_fix.toml`` judges release 2.0.1 with the derivative's, each with the copy's own constraints and the crossings of the core-reset rule.
+Neither has a ``[frozen]`` table, since no layer is kept from a released layout.
 
 Release 2.1 166.67 MHz speed grade
 ----------------------------------
