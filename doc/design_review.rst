@@ -219,7 +219,7 @@ Rows R12 to R15 come from a second reading of the plan, rows E1 to E6 from the r
      - Laid out again on release 1.0's outline with spare groups at placement, release 1.3.1 left one SRAM read net strung through repair buffers outside its capture box, 83 fF on a pin whose limit is 64 fF.
      - medium
      - The final stage rejoins an SRAM output to the one register that it feeds within a reach that the outline file sets (200 um on release 1.0's outline), removing the chain of single-load buffers between them (specification, section Releases 1.3.1 and 2.0.1, Layouts).
-     - sign-off's electrical check on release 1.3.1; the 2.0.1 layout, where the reach is unset, and a rerun of the final stage of 2.0.1 with the changed script gave the same DEF
+     - sign-off's electrical check on release 1.3.1; rebuilds of 1.0 and 2.0 with the changed final stage, where the reach is unset, gave their recorded DEFs and GDS
 
 The same reading found that the integration notes advised keeping ``base_layers`` beside ``logic``, which a metal-only change of function cannot do; the notes are corrected in release 1.3 (section Spare cells).
 

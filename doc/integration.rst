@@ -5,6 +5,7 @@ Integration notes
 ``loop_canceller`` is a flat hard block for one ISDB-T gap-filler chip.
 It sits between the demodulator on its west side and the transmit-path remodulator on its east side.
 Release 2.0 is a separate macro, the 48-tap derivative ``loop_canceller_t48`` on a larger outline, and section Release 2.0 48-tap derivative gives what differs for it.
+Releases 1.3.1 and 2.0.1 replace releases 1.3 and 2.0 on the same outlines, and section Releases 1.3.1 and 2.0.1 gives what differs for them.
 This chapter states what the chip must provide and what it receives.
 The pin positions, clock arrivals, macro placements and chain lengths below are those of release 1.3: the release 1.2 layout with the read-and-clear views ``CLIP_COUNT_RC`` and ``ERRORS_RC`` wired from its spare cells in the metal and via layers alone (section Spare cells, ``build/read_clear/layout/6_final.def``, sha256 d9ddf854).
 Release 1.2 is the release 1.1 layout with 37 groups of spare cells added (``build/spares/layout/6_final.def``, sha256 38edeb53).
@@ -651,7 +652,7 @@ A refused access therefore never reaches the core, whatever the phase of the two
 The rule asks one thing of the chip: ``hclk`` must run throughout a core reset and for at least four ``hclk`` cycles after ``core_rst_n`` rises, as it does in a chip that keeps its bus clock running.
 A core reset that the slave does not see leaves every later access waiting, until a core reset that it sees.
 ``core_rst_n`` must still be held low for four ``core_clk`` cycles, and the AHB side ends accesses with ERROR until two ``hclk`` edges after the core has left reset, which is at most two ``core_clk`` cycles later than in release 1.3.
-The 32-tap macro keeps the rule of release 1.3, and its case of a short core reset across a refused access stays listed (``runs/t48.rst``).
+Release 1.3 keeps its own rule, with its case of a short core reset across a refused access, and release 1.3.1 takes the derivative's (section Releases 1.3.1 and 2.0.1).
 
 Software
 --------
