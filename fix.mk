@@ -19,7 +19,7 @@ T48_FIX_CONFIG := signoff/loop_canceller_t48_fix.toml
 T48_FIX_FINAL := $(T48_FIX_BUILD)/6_final
 T48_FIX_SPARES := $(T48_FIX_FINAL)_spares.tsv
 T48_FIX_VARS = TOP=$(T48_TOP) TAPS=48 BUILD=$(T48_FIX_BUILD) RTL_LIST=$(T48_FIX_COPY)/rtl/files.f SDC_DIR=$(T48_FIX_COPY)/constraints \
-	FLOW_OUTLINE=flow/t48_outline.tcl PLACE_SPARES=1 'SPARE_GROUP=$(T48_SPARE_GROUP)' SPARES=$(T48_FIX_SPARES) \
+	FLOW_OUTLINE=flow/t48_fix_outline.tcl PLACE_SPARES=1 'SPARE_GROUP=$(T48_SPARE_GROUP)' SPARES=$(T48_FIX_SPARES) \
 	SIGNOFF_CONFIG=$(T48_FIX_CONFIG) SIGNOFF_OUT=build/signoff/loop_canceller_t48_fix SCRIPTS_BUILD=build/scripts/t48_fix \
 	IR_BUILD=build/ir/t48_fix SCAN_REPORT=$(T48_FIX_BUILD)/3_scan.log BENCH_SRC=$(T48_FIX_COPY)/ BENCH_BUILD=$(T48_FIX_COPY)/bench \
 	HANDOFF=build/handoff_2.0.1 HANDOFF_RELEASE=2.0.1 PIN_TABLE=doc/pins_t48.rst \

@@ -308,7 +308,12 @@ dict for {inst branch} $branches {
     set high [expr {$register_mean - $sram_lead - $delay}]
     set input [$buffer findITerm A]
     $input disconnect
-    set tap [nearest_tap $x $y [expr {$high - $sram_tap_window}] $high]
+    # where every tree buffer of the earlier window is full, the branch keeps the first pass's tap
+    if {[catch {nearest_tap $x $y [expr {$high - $sram_tap_window}] $high} found]} {
+        puts "clock: [$inst getName] keeps [$tap getName] ($found)"
+    } else {
+        set tap $found
+    }
     $input connect [[$tap findITerm X] getNet]
     dict set branches $inst [list $buffer $tap $x $y]
 }

@@ -10,3 +10,5 @@ set eco_macro_chain_reach 200.0
 # the derivative's outline: without them the global route ended with 35 tracks of overflow, west of the delay
 # line and in the channel at the east end of bank 1, and with them 1
 set north_channel 15.0
+# every pin where releases 1.0 to 1.3 have it
+set pin_positions flow/pins_1.0.tcl

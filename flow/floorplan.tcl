@@ -131,14 +131,24 @@ set inner_high [expr {$north_y - $macro_halo}]
 set inner_middle [expr {0.5 * ($band_high + $inner_high)}]
 set east_start [expr {$row_end + $macro_halo}]
 
-set_io_pin_constraint -pin_names [ports {bus_in_valid bus_in_data*}] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [ports {carrier_*}] -region left:[expr {$band_high + 20}]-$inner_middle
-set_io_pin_constraint -pin_names [ports {cancel_*}] -region left:$inner_middle-$inner_high
-set_io_pin_constraint -pin_names [ports {bus_out_valid bus_out_data*}] -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names [ports {ref_*}] -region right:[expr {$band_high + 20}]-[expr {$delay_y - $macro_halo}]
-set_io_pin_constraint -pin_names [ports {rx_*}] -region top:$east_start-$core_ux
-set_io_pin_constraint -pin_names [ports {ahb_* core_clk hclk core_rst_n hreset_n scan_* test_mode}] -region bottom:$east_start-$core_ux
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+# A layout that replaces a released one keeps its pins where the outline file's pin list puts them, every one.
+if {[info exists pin_positions]} {
+    source $pin_positions
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] != 1} { error "floorplan: [$bterm getName] is not in $pin_positions" }
+    }
+    puts "floorplan: every pin placed from $pin_positions"
+} else {
+    set_io_pin_constraint -pin_names [ports {bus_in_valid bus_in_data*}] -region left:$band_low-$band_high
+    set_io_pin_constraint -pin_names [ports {carrier_*}] -region left:[expr {$band_high + 20}]-$inner_middle
+    set_io_pin_constraint -pin_names [ports {cancel_*}] -region left:$inner_middle-$inner_high
+    set_io_pin_constraint -pin_names [ports {bus_out_valid bus_out_data*}] -region right:$band_low-$band_high
+    set_io_pin_constraint -pin_names [ports {ref_*}] -region right:[expr {$band_high + 20}]-[expr {$delay_y - $macro_halo}]
+    set_io_pin_constraint -pin_names [ports {rx_*}] -region top:$east_start-$core_ux
+    set_io_pin_constraint -pin_names [ports {ahb_* core_clk hclk core_rst_n hreset_n scan_* test_mode}] -region bottom:$east_start-$core_ux
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+}
 
 proc region_for {name cells box} {
     if {![llength $cells]} { error "region $name: no cells" }
