@@ -90,3 +90,18 @@ fix-function: $(FIX_COPY)/COPY.txt
 	signoff run $(FIX_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/fix_function -j 4
 t48-fix-function: $(T48_FIX_COPY)/COPY.txt
 	signoff run $(T48_FIX_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/t48_fix_function -j 4
+
+# a pin list that leaves rx_valid out must stop the 1.3.1 floorplan
+FIX_PINS_BAD := $(FIX_ROOT)/pins_fails
+.PHONY: fix-pins-fails
+fix-pins-fails: $(FIX_COPY)/COPY.txt
+	$(call fix_flow,synth)
+	@rm -rf $(FIX_PINS_BAD) && mkdir -p $(FIX_PINS_BAD)
+	grep -v -- '-pin_name {rx_valid}' flow/pins_1.0.tcl > $(FIX_PINS_BAD)/pins.tcl
+	{ echo 'source flow/fix_outline.tcl'; echo 'set pin_positions $(FIX_PINS_BAD)/pins.tcl'; } > $(FIX_PINS_BAD)/outline.tcl
+	@if FLOW_OUTLINE=$(FIX_PINS_BAD)/outline.tcl FLOW_BUILD=$(FIX_PINS_BAD) FLOW_NETLIST=$(FIX_BUILD)/synth/$(FIX_TOP).v \
+		FLOW_SDC=$(FIX_COPY)/constraints/func.sdc FLOW_TOP=$(FIX_TOP) FLOW_OUTPUT=$(FIX_PINS_BAD)/1_floorplan \
+		$(call layout_run,flow/floorplan.tcl) > $(FIX_PINS_BAD)/floorplan.log 2>&1; then \
+		echo "fix-pins-fails: the floorplan passed a pin list without rx_valid"; exit 1; fi
+	@grep 'floorplan: rx_valid is not in $(FIX_PINS_BAD)/pins.tcl' $(FIX_PINS_BAD)/floorplan.log
+	@echo "fix-pins-fails: the floorplan stopped on the pin left out of the list, as it must"
