@@ -24,7 +24,7 @@ T48_FIX_VARS = TOP=$(T48_TOP) TAPS=48 BUILD=$(T48_FIX_BUILD) RTL_LIST=$(T48_FIX_
 	IR_BUILD=build/ir/t48_fix SCAN_REPORT=$(T48_FIX_BUILD)/3_scan.log BENCH_SRC=$(T48_FIX_COPY)/ BENCH_BUILD=$(T48_FIX_COPY)/bench \
 	HANDOFF=build/handoff_2.0.1 HANDOFF_RELEASE=2.0.1 PIN_TABLE=doc/pins_t48.rst \
 	'HANDOFF_MANIFEST_ARGS=--patch $(ECO_PATCH) --patch $(RC_PATCH) --patch $(T48_PATCH) --patch $(FIX_ORDER_PATCH)' \
-	'PIN_TABLE_ARGS=--title "Pin table of the 48-tap derivative" --prefix t48- --shown-lef build/handoff_2.0.1/$(T48_TOP).lef'
+	'PIN_TABLE_ARGS=--title "Pin table of the 48-tap derivative" --prefix t48- --shown-lef build/handoff_2.0/$(T48_TOP).lef'
 
 .PHONY: fix-synth fix-place fix-layout fix-equivalence fix-early fix-check-floorplan fix-handoff fix-signoff-run fix-scripts fix-signoff \
 	t48-fix-synth t48-fix-place t48-fix-layout t48-fix-equivalence t48-fix-early t48-fix-check-floorplan t48-fix-handoff \
