@@ -668,3 +668,52 @@ The set holds ``loop_canceller_t48.gds``, ``loop_canceller_t48.lef``, ``loop_can
 There is no mask change list, since no change has been made on the derivative's layout.
 The manifest names release 2.0, the three patches of the derivative's sources (``eco/clip_count.patch``, ``eco/read_clear.patch`` and ``eco/t48.patch``) and the commit, and is signed with the verdict of the whole sign-off run that read the same DEF (``runs/t48.rst``); the release run of commit b8cfdc6 signed the views of release 2.0 (``runs/release_2.0.rst``).
 The hand-off timing against sign-off (``make handoff-timing`` in ``make t48-scripts``) stays within 2% of the period.
+
+Releases 1.3.1 and 2.0.1
+========================
+
+Release 1.3.1 replaces release 1.3 as ``loop_canceller``, and release 2.0.1 replaces release 2.0 as ``loop_canceller_t48``.
+Both mend the count of an order error, which now lands in ``ERRORS.CARRIER_ORDER`` in the cycle of its carrier, and release 1.3.1 takes release 2.0's core-reset rule (:doc:`specification`, section Releases 1.3.1 and 2.0.1; :doc:`interface`, section Releases 1.3.1 and 2.0.1).
+Each is a new layout of its mended sources on the outline of the release that it replaces, with every pin at its released place (the pin tables of section Connections and of section Release 2.0 48-tap derivative hold for them), the same SRAM places, grid, clocks, modes and scan ports.
+A chip built around release 1.3 or 2.0 takes the new macro without a change at its boundary, but every view is new: GDS, LEF, netlist, parasitics, timing models, SDC and spare list.
+The figures below come from the recording runs ``signoff_fix`` and ``signoff_t48_fix`` and the project's scripts on the same layouts (``runs/fix.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1 ``loop_canceller``
+     - Release 2.0.1 ``loop_canceller_t48``
+   * - Die, pins, SRAM places
+     - those of release 1.3
+     - those of release 2.0
+   * - Synthesized cells
+     - 30,355
+     - 35,668
+   * - Spare groups, built in at placement
+     - 38 groups, 1,178 spares and 304 tie cells
+     - 41 groups, 1,271 spares and 328 tie cells
+   * - Scan chains (core, ``hclk``)
+     - eight of 615 to 620 flops, one of 101
+     - eight of 733 or 734 flops, one of 101
+   * - Setup slack at slow, func / shift
+     - +0.228 / +1.750 ns
+     - +0.214 / +0.817 ns
+   * - Hold slack at slow / fast
+     - +0.145 / +0.095 ns
+     - +0.274 / +0.096 ns
+   * - Power in the workload at 133.33 MHz, typical corner
+     - 42.84 mW
+     - 50.66 mW
+   * - Drop fed only where the chip's straps cross, VDD / VSS
+     - 0.240% (VDD) and 0.227% (VSS)
+     - 0.235% (VDD) and 0.223% (VSS)
+   * - Core reset
+     - ``hclk`` must run through a core reset and four cycles after it
+     - ``hclk`` must run through a core reset and four cycles after it
+
+The spare groups are the derivative's (section Release 2.0 48-tap derivative): the spare list in the views gives each spare with its kind, place and ties, and ``make spare-reach`` measures the reach on each layout (``runs/fix.rst``).
+Release 1.3.1 has no ``mask_changes`` file and no spare in use, since it is not a change of the 1.3 layout.
+
+``make signoff`` writes the views of release 1.3.1 into ``build/handoff_1.3.1`` and those of release 2.0.1 into ``build/handoff_2.0.1``; ``make fix-signoff`` and ``make t48-fix-signoff`` build, sign and check each alone.
+Each manifest names its release, the patches of its sources (``eco/clip_count.patch``, ``eco/read_clear.patch``, ``eco/reset_request.patch`` and ``eco/carrier_order.patch`` for 1.3.1; ``eco/clip_count.patch``, ``eco/read_clear.patch``, ``eco/t48.patch`` and ``eco/carrier_order.patch`` for 2.0.1) and the commit, and is signed with the verdict of the whole sign-off run that read the same DEF.

@@ -1129,10 +1129,11 @@ Layouts
 
 Each copy is laid out again by the release 1.0 flow in a build folder of its own (``make fix-layout``, ``make t48-fix-layout``): release 1.3.1 on release 1.0's outline (``flow/fix_outline.tcl``), release 2.0.1 on the derivative's.
 Both take the derivative's spare groups at placement, so the 32-tap layout has spare groups built in by the rules of release 2.0 instead of the 37 groups that release 1.2 added to a routed layout.
-The outline, pins, SRAM places, grid and modes are those of the release each one mends, while every layer of the layout and every view is new, so a chip takes the new GDS, LEF, netlist, parasitics, timing views and spare list whole.
-Release 1.3.1's outline file keeps rows free below the north capture boxes for the repeaters of the north banks' nets, as the derivative's does (``north_channel``): without them its global route ended with 35 tracks of overflow, west of the delay line and at the east end of bank 1, and with them 1 (``runs/fix.rst``).
+The outline, SRAM places, grid and modes are those of the release each one mends, and every pin is placed from the pin list of that release's final DEF (``flow/pins_1.0.tcl`` and ``flow/pins_2.0.tcl``, written by ``scripts/pin_positions.tcl``), while every layer of the layout and every view is new, so a chip takes the new GDS, LEF, netlist, parasitics, timing views and spare list whole without a change at its boundary.
+Release 1.3.1's outline file keeps rows free below the north capture boxes for the repeaters of the north banks' nets, as the derivative's does (``north_channel``): without them its global route ended with 35 tracks of overflow, west of the delay line and at the east end of bank 1, and with them and the released pins none (``runs/fix.rst``).
 On release 1.0's outline placement repair can string an SRAM read net through buffers legalized outside its capture box: in the first 1.3.1 layout bank 1's ``A_DOUT[35]`` ran 452 um out and back to a register 160 um from the pin, and loaded it with 83 fF against its limit of 64 fF.
-The final stage therefore removes, where the outline file sets a reach (``eco_macro_chain_reach``, 200 um in release 1.3.1's and unset elsewhere), every chain of single-load buffers between an SRAM output and the one register that it feeds within that reach of the pin; on release 1.3.1 it removed one buffer from each of two twiddle-table read nets.
+The final stage therefore removes, where the outline file sets a reach (``eco_macro_chain_reach``, 200 um in release 1.3.1's and unset elsewhere), every chain of single-load buffers between an SRAM output and the one register that it feeds within that reach of the pin; on release 1.3.1 it removed two buffers from each of two read nets, the delay line's ``A_DOUT[27]`` and bank 2's ``A_DOUT[16]``.
+With the released pins no tree buffer with a free load lay in the twiddle table's clock window of the clock stage's second pass, so that branch keeps its first pass's tap, 0.387 ns ahead of the register mean.
 
 Sign-off
 ^^^^^^^^

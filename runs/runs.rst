@@ -570,3 +570,48 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - 1.3.1 and 2.0.1 first layouts, new runs of the mended copies (commit fb6268a, before the final stage's chain removal)
+     - :doc:`fix`
+     - GDS; preview sign-off of 1.3.1 FAIL on electrical (bank 1 ``A_DOUT[35]`` 83.3 fF of 64) and on the bench's dropped carriers placed a cycle early
+     - +0.451 / +0.308 (flow)
+     - 0
+     - +0.227 / +0.101 and +0.288 / +0.104 (flow)
+     - 35 / 0
+     - 0 / 0
+     - core 2.23 / 2.52
+   * - 1.3.1 with the north channel, recorded (clean clone of commit 44a1d94)
+     - :doc:`fix`
+     - sign-off PASS (setup +0.305, hold +0.219 / +0.098, 43.28 mW); scripts 16 passed, 3 failed: the pin table (pins moved by up to 20 um), the floorplan check's starting utilization, the record case of the manifest's bad inputs
+     - +0.305
+     - 0
+     - +0.219 / +0.098
+     - 1
+     - 0
+     - core 2.23
+   * - ``signoff_fix``, release 1.3.1 recorded with the released pins (clean clone of commit de538fc)
+     - :doc:`fix`
+     - sign-off PASS, figures written to runs/signoff.csv, views signed; scripts 17 passed, 2 failed (the floorplan check's starting utilization, listed; the record case, which passed once the rows were committed)
+     - +0.228
+     - 0
+     - +0.145 / +0.095
+     - 0
+     - 0
+     - core 2.23, cells 0.675
+   * - ``signoff_t48_fix``, release 2.0.1 recorded with the released pins (clean clone of commit 29c1c3d)
+     - :doc:`fix`
+     - sign-off PASS, figures written to runs/signoff.csv, views signed; scripts 17 passed, 2 failed (the record case, which needs the rows committed, and the pin table, whose check compared a header naming the 2.0.1 LEF; both passed with the rows committed and the 2.0 LEF named, the pins being identical)
+     - +0.214
+     - 0
+     - +0.274 / +0.096
+     - 3
+     - 0
+     - core 2.52
+   * - CI (``.ci/run`` with an empty ``HOME``), clean clone of commit 29c1c3d, beside the recording run of 1.3.1 at 10 jobs
+     - :doc:`fix`
+     - 27 passed, 0 failed, 35 min 18 s on a loaded machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

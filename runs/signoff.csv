@@ -94,3 +94,41 @@ loop_canceller_t48,synth_cells,35833
 loop_canceller_t48,tap_update_margin_cycles,1936
 loop_canceller_t48,timed_endpoints,37228
 loop_canceller_t48,wire_length_um,3.28022e+06
+loop_canceller_fix,bench_bus_latency_cycles,2
+loop_canceller_fix,bench_cycles_per_sample,16
+loop_canceller_fix,bench_sample_latency_cycles,3
+loop_canceller_fix,bench_tap_update_cycles,59953
+loop_canceller_fix,bench_taps,32
+loop_canceller_fix,cell_area_um2,674893
+loop_canceller_fix,core_area_um2,2.22531e+06
+loop_canceller_fix,die_area_um2,2.29695e+06
+loop_canceller_fix,excepted_endpoints,13792
+loop_canceller_fix,exceptions,12
+loop_canceller_fix,hold_slack_ns,0.095065
+loop_canceller_fix,max_delays_ns,7.5
+loop_canceller_fix,period_ns,7.5
+loop_canceller_fix,power_mw,42.8419
+loop_canceller_fix,setup_slack_ns,0.22802
+loop_canceller_fix,synth_cells,30349
+loop_canceller_fix,tap_update_margin_cycles,1951
+loop_canceller_fix,timed_endpoints,31650
+loop_canceller_fix,wire_length_um,2.77953e+06
+loop_canceller_t48_fix,bench_bus_latency_cycles,2
+loop_canceller_t48_fix,bench_cycles_per_sample,16
+loop_canceller_t48_fix,bench_sample_latency_cycles,3
+loop_canceller_t48_fix,bench_tap_update_cycles,89920
+loop_canceller_t48_fix,bench_taps,48
+loop_canceller_t48_fix,cell_area_um2,800450
+loop_canceller_t48_fix,core_area_um2,2.51976e+06
+loop_canceller_t48_fix,die_area_um2,2.59596e+06
+loop_canceller_t48_fix,excepted_endpoints,17240
+loop_canceller_t48_fix,exceptions,12
+loop_canceller_t48_fix,hold_slack_ns,0.095653
+loop_canceller_t48_fix,max_delays_ns,7.5
+loop_canceller_t48_fix,period_ns,7.5
+loop_canceller_t48_fix,power_mw,50.6561
+loop_canceller_t48_fix,setup_slack_ns,0.214022
+loop_canceller_t48_fix,synth_cells,35662
+loop_canceller_t48_fix,tap_update_margin_cycles,1936
+loop_canceller_t48_fix,timed_endpoints,37228
+loop_canceller_t48_fix,wire_length_um,3.20713e+06
