@@ -135,7 +135,7 @@ Recording run ``signoff_t48_fix`` of release 2.0.1: ``make t48-fix-signoff SIGNO
 
 The scripts on the same layout: 17 passed, 2 failed.
 ``handoff-sign-fails`` failed for the reason above and passed with the rows committed in the clone.
-``pin-table-check`` compared the 2.0.1 LEF's table with ``doc/pins_t48.rst`` and differed only in the header line that names the LEF, since ``fix.mk`` named the 2.0.1 LEF there; with the 2.0 LEF named (commit after 29c1c3d), it passed, the pins being the released ones.
+``pin-table-check`` compared the 2.0.1 LEF's table with ``doc/pins_t48.rst`` and differed only in the header line that names the LEF, since ``fix.mk`` named the 2.0.1 LEF there; with the 2.0 LEF named (commit 269c0ec), it passed, the pins being the released ones.
 The others passed: hand-off timing within 0.055 ns of sign-off in every mode and corner; floorplan check; scan shift; four-state; route ratio 1.075 and 1.079; clock report (core_clk insertion 2.020 ns at slow, the worst port register 0.121 ns from the mean); reset trunk; drop at the straps 0.235% (VDD) and 0.223% (VSS); spare reach, every placed cell within 250 um of a free spare of each kind.
 
 What failed or went unchecked
