@@ -615,3 +615,12 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - CI (``.ci/run`` with an empty ``HOME``), clean clone of commit 91ae4f9
+     - :doc:`fix`
+     - 27 passed, 0 failed, 30 min 38 s on an otherwise idle machine, 38 s over the 30 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
