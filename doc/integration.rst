@@ -172,7 +172,9 @@ A wrong P makes the solver look for the echo at the wrong delay, and the taps th
 The pilots lie at every third carrier, so the solver cannot tell a delay near 0, 2731 or 5461 from the received signal itself.
 Every delay from P + D to P + D + TAPS - 1, taken mod 8192, must therefore lie outside 8184 to 8 (through 0), 2724 to 2737 and 5455 to 5468.
 A tap whose delay lies in one of these bands converges on the received signal instead of the echo, and the canceller then adds an interferer.
-The bands and the leakage formula they come from are given in :doc:`specification`, section Transform, and delays close to a band also lower the cancellation.
+The bands and the leakage formula they come from are given in :doc:`specification`, section Transform.
+The cancellation that the specification gives needs more: the sum of the squared leakage over these delays must lie below the coupling echo's power, relative to the received signal's, by at least the cancellation wanted.
+For a coupling echo 9.1 dB below the received signal (0.35 in amplitude) and 15 dB of cancellation, every delay must then lie at least 19, 21 and 22 samples from 0, 2731 and 5461 at 32, 48 and 64 taps; section Transform gives the clearances for other levels.
 
 To reload the table, software clears ``SOLVER_ENABLE``, waits for ``STATUS.SOLVE_BUSY`` to read 0, writes the table and sets the enable again.
 A core reset does not clear the table.

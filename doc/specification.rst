@@ -330,14 +330,45 @@ In components, A_re = sum(H_I T_re - H_Q T_im) and A_im = sum(H_I T_im + H_Q T_r
 Pilots at every third carrier make the transform periodic in 8192/3 samples, so a pass whose d_t lies near 0, 2731 or 5461 takes in the received signal, which the pilots carry at delay 0.
 For a flat received signal with every segment coherent, the leakage into pass t is
 
-    abs(sum over m of exp(j 2 pi (3m - 2808) d_t / 8192)) / 1872,
+    L(d_t) = abs(sum over m of exp(j 2 pi (3m - 2808) d_t / 8192)) / 1872,
 
 which is 1 at d_t = 0 and 0.92 at 2731 and 5461.
 It exceeds 0.056 (25 dB down, the deeper end of the residual echo that section Tap update gives) at 35 delays, every one of them within the bands of d_t from 8184 through 0 to 8, from 2724 to 2737 and from 5455 to 5468.
 The tap of such a pass converges on the received signal instead of the coupling path, so the filter subtracts an echo that the loop does not hold and the canceller adds an interferer.
-The bands are computed from the formula above for a coupling echo as strong as the received signal.
-A weaker echo widens them, and the leakage of passes just outside them adds up over the filter and also limits the cancellation.
-The block accepts every P and D, so P + D to P + D + TAPS - 1 (mod 8192) is checked against the bands at integration (:doc:`integration`, section Software).
+The bands are computed from the formula above for a coupling echo as strong as the received signal, and hold a single pass.
+The leakage of the passes adds up over the filter, so the residual echo cannot fall below the sum of L(d_t)^2 over the taps, relative to the received signal's power, and the cancellation that section Tap update gives needs that sum below the coupling echo's power by at least that cancellation.
+Computed from the formula with m = 0 to 1871, that keeps every d_t at least the following number of samples from 0, 2731 and 5461, on either side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coupling echo against the received signal
+     - Residual echo below the coupling echo
+     - 32 taps
+     - 48 taps
+     - 64 taps
+   * - 0 dB
+     - 25 dB
+     - 22
+     - 24
+     - 27
+   * - -9.1 dB (0.35 in amplitude)
+     - 15 dB
+     - 19
+     - 21
+     - 22
+   * - -9.1 dB (0.35 in amplitude)
+     - 20 dB
+     - 41
+     - 47
+     - 51
+   * - -9.1 dB (0.35 in amplitude)
+     - 25 dB
+     - 82
+     - 95
+     - 107
+
+The block accepts every P and D, so P + D to P + D + TAPS - 1 (mod 8192) is checked against the bands and this table at integration (:doc:`integration`, section Software).
 
 Twiddle
 -------
@@ -368,7 +399,7 @@ An update lands only when ``CONTROL.SOLVER_ENABLE`` is 1 in its landing cycle.
 The first cycle in which the enable is 0 ends the solve, and no later update of that solve lands.
 ``STATUS.SOLVE_COUNT`` counts solves whose last update landed, including a solve whose last update is lost to a tap clear in its landing cycle.
 
-With the default step (m = 3) an update rounds to zero once the measured residual is below about 3.3 tap LSB, so the residual echo settles about 20 to 25 dB below the coupling echo in the model's closed loop (``model/test_model.py``, 30 symbols at D = 8, 64 and 255), where a loop without rounding would go on falling.
+With the default step (m = 3) an update rounds to zero once the measured residual is below about 3.3 tap LSB, so the residual echo settles about 20 to 25 dB below the coupling echo in the model's closed loop (``model/test_model.py``, 30 symbols at P = 100 and D = 8, 64 and 255, every tap delay 108 or more samples from 0, 2731 and 5461), where a loop without rounding would go on falling.
 A smaller m lowers that floor at the cost of noise in the taps.
 
 The last update lands 1872 x TAPS + 12 cycles after the last carrier (59,916 at 32 taps), plus at most 15 cycles of frame deferral, against the limit of 1872 x TAPS + 2,000 (61,904).
