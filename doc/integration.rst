@@ -5,7 +5,7 @@ Integration notes
 ``loop_canceller`` is a flat hard block for one ISDB-T gap-filler chip.
 It sits between the demodulator on its west side and the transmit-path remodulator on its east side.
 Release 2.0 is a separate macro, the 48-tap derivative ``loop_canceller_t48`` on a larger outline, and section Release 2.0 48-tap derivative gives what differs for it.
-Releases 1.3.1 and 2.0.1 replace releases 1.3 and 2.0 on the same outlines, and section Releases 1.3.1 and 2.0.1 gives what differs for them.
+Releases 1.3.1 and 2.0.1, not signed off, are to replace releases 1.3 and 2.0 on the same outlines, and section Releases 1.3.1 and 2.0.1 gives what differs for them and what stands open.
 This chapter states what the chip must provide and what it receives.
 The pin positions, clock arrivals, macro placements and chain lengths below are those of release 1.3: the release 1.2 layout with the read-and-clear views ``CLIP_COUNT_RC`` and ``ERRORS_RC`` wired from its spare cells in the metal and via layers alone (section Spare cells, ``build/read_clear/layout/6_final.def``, sha256 d9ddf854).
 Release 1.2 is the release 1.1 layout with 37 groups of spare cells added (``build/spares/layout/6_final.def``, sha256 38edeb53).
@@ -674,10 +674,12 @@ The hand-off timing against sign-off (``make handoff-timing`` in ``make t48-scri
 Releases 1.3.1 and 2.0.1
 ========================
 
-Release 1.3.1 replaces release 1.3 as ``loop_canceller``, and release 2.0.1 replaces release 2.0 as ``loop_canceller_t48``.
+Release 1.3.1 is to replace release 1.3 as ``loop_canceller``, and release 2.0.1 release 2.0 as ``loop_canceller_t48``.
 Both mend the count of an order error, which now lands in ``ERRORS.CARRIER_ORDER`` in the cycle of its carrier, and release 1.3.1 takes release 2.0's core-reset rule (:doc:`specification`, section Releases 1.3.1 and 2.0.1; :doc:`interface`, section Releases 1.3.1 and 2.0.1).
 Each is a new layout of its mended sources on the outline of the release that it replaces, with every pin at its released place (the pin tables of section Connections and of section Release 2.0 48-tap derivative hold for them), the same SRAM places, grid, clocks, modes and scan ports.
 A chip built around release 1.3 or 2.0 takes the new macro without a change at its boundary, but every view is new: GDS, LEF, netlist, parasitics, timing models, SDC and spare list.
+Neither release is signed off: ``make signoff`` of commit c5abb87 gave SIGNOFF PASS as a release run at all seven levels and passed every project script on release 2.0.1, but on release 1.3.1 the floorplan check fails its starting utilization, 0.473 against 0.46 plus or minus 0.01 (release 1.0's outline with the spare groups placed from the start; the netlist alone starts at 0.464), so the run does not pass as a whole (``runs/release_fix.rst``).
+Until a run passes, releases 1.3 and 2.0 are the signed-off views, with the faults that their sections list.
 The figures below come from the recording runs ``signoff_fix`` and ``signoff_t48_fix`` and the project's scripts on the same layouts (``runs/fix.rst``).
 
 .. list-table::

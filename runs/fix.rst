@@ -143,5 +143,5 @@ What failed or went unchecked
 
 - ``check-floorplan-final`` fails on release 1.3.1: its starting utilization, with the spare groups placed from the start, is 0.473 against the 0.46 plus or minus 0.01 that the check holds. The outline is release 1.0's, fixed at that release's RTL freeze at 0.460 without spares; the 1.3.1 netlist alone starts at 0.464. The layout routes with 1 track of overflow and no violation. Listed in ``signoff/pending``.
 - The speed grade's sources (release 2.1, in progress) are release 2.0's and do not carry ``eco/carrier_order.patch`` yet; its study was made on the unchanged 2.0 RTL.
-- ``make signoff``, which now builds and signs all seven layouts, was not run end to end, and neither configuration had a release run (``--release``).
+- ``make signoff``, which builds and signs all seven layouts, was run end to end as release runs at commit c5abb87 (``release_fix.rst``): SIGNOFF PASS at every level, but the floorplan check above fails on 1.3.1, so the run fails and neither release is signed off.
 - CI passed its 27 steps in 30 min 38 s on an idle machine (clean clone of commit 91ae4f9), 38 s over its 30 minutes.

@@ -624,3 +624,12 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=15``, clean clone of commit c5abb87, all seven layouts
+     - :doc:`release_fix`
+     - SIGNOFF PASS as a release run at all seven levels, every record check within 2%, every DEF and GDS as recorded; scripts passed on six layouts, on 1.3.1 18 of 19 (``check-floorplan-final``: starting utilization 0.473 against 0.46 plus or minus 0.01), so the run fails and releases 1.3.1 and 2.0.1 are not signed off; 1 h 42 min 35 s
+     - +0.228 (1.3.1), +0.214 (2.0.1)
+     - 0
+     - +0.095 / +0.096 (worst hold, 1.3.1 / 2.0.1)
+     - as recorded (same DEFs)
+     - 0
+     - core 2.23 / 2.52
