@@ -18,8 +18,8 @@ ALL_ONES_64 = (1 << 64) - 1
 ALL_ONES_32 = (1 << 32) - 1
 
 # the crossing lands an access 15 to 18 core cycles after its stimulus cycle, and a queued
-# access follows 24 to 35 core cycles after the one before; every case must give the same
-# results over these ranges with some margin
+# access follows 24 to 35 core cycles after the one before (26 to 37 after a TWIDDLE read that
+# ends with OKAY); every case must give the same results over these ranges with some margin
 TIMINGS = (lc.AhbTiming(16, 27), lc.AhbTiming(10, 21), lc.AhbTiming(23, 45))
 
 
