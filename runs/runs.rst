@@ -633,3 +633,12 @@ The commit is the one whose RTL and scripts the run used.
      - as recorded (same DEFs)
      - 0
      - core 2.23 / 2.52
+   * - CI (``.ci/run`` with an empty ``HOME``), clean clone of commit 2056c11
+     - :doc:`release_fix`
+     - 27 passed, 0 failed, 17 min 41 s, on the machine of the whole sign-off run, after it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
