@@ -10,3 +10,11 @@ cases:
 
 cases-check:
 	$(MODEL_PYTHON) model/generate_cases.py --check
+
+# closed-loop runs of the model near the pilot aliases and at long delays (runs/leakage.rst)
+.PHONY: leakage-study
+leakage-study:
+	mkdir -p build
+	$(MODEL_PYTHON) model/leakage_study.py > build/leakage_study.txt.part
+	mv build/leakage_study.txt.part build/leakage_study.txt
+	cat build/leakage_study.txt
