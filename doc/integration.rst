@@ -173,8 +173,9 @@ The pilots lie at every third carrier, so the solver cannot tell a delay near 0,
 Every delay from P + D to P + D + TAPS - 1, taken mod 8192, must therefore lie outside 8184 to 8 (through 0), 2724 to 2737 and 5455 to 5468.
 A tap whose delay lies in one of these bands converges on the received signal instead of the echo, and the canceller then adds an interferer.
 The bands and the leakage formula they come from are given in :doc:`specification`, section Transform.
-The cancellation that the specification gives needs more: the sum of the squared leakage over these delays must lie below the coupling echo's power, relative to the received signal's, by at least the cancellation wanted.
-For a coupling echo 9.1 dB below the received signal (0.35 in amplitude) and 15 dB of cancellation, every delay must then lie at least 19, 21 and 22 samples from 0, 2731 and 5461 at 32, 48 and 64 taps; section Transform gives the clearances for other levels.
+The cancellation of :doc:`specification`, section Tap update, was shown with every tap delay from 108 to 418 samples, and is given only there.
+Nearer to 0, 2731 and 5461 the leakage lowers it, and the clearances in section Transform's table are estimates from the leakage alone: for a coupling echo 9.1 dB below the received signal (0.35 in amplitude), runs at the clearances it gives for 15 dB ended 11.0 to 12.7 dB below the echo next to 2731 (``runs/leakage.rst``).
+Delays of several thousand samples lower it too (13.6 to 14.0 dB below a 0.35 echo at P = 6800 and D = 64).
 
 To reload the table, software clears ``SOLVER_ENABLE``, waits for ``STATUS.SOLVE_BUSY`` to read 0, writes the table and sets the enable again.
 A core reset does not clear the table.

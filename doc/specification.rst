@@ -336,14 +336,16 @@ which is 1 at d_t = 0 and 0.92 at 2731 and 5461.
 It exceeds 0.056 (25 dB down, the deeper end of the residual echo that section Tap update gives) at 35 delays, every one of them within the bands of d_t from 8184 through 0 to 8, from 2724 to 2737 and from 5455 to 5468.
 The tap of such a pass converges on the received signal instead of the coupling path, so the filter subtracts an echo that the loop does not hold and the canceller adds an interferer.
 The bands are computed from the formula above for a coupling echo as strong as the received signal, and hold a single pass.
-The leakage of the passes adds up over the filter, so the residual echo cannot fall below the sum of L(d_t)^2 over the taps, relative to the received signal's power, and the cancellation that section Tap update gives needs that sum below the coupling echo's power by at least that cancellation.
-Computed from the formula with m = 0 to 1871, that keeps every d_t at least the following number of samples from 0, 2731 and 5461, on either side:
+The leakage of the passes adds up over the filter, and the sum of L(d_t)^2 over the taps, relative to the received signal's power, estimates the leakage that the residual echo keeps.
+It is an estimate and not a floor, since it treats the passes as independent while passes at neighbouring delays overlap over the active band: in the 63 closed-loop runs of ``make leakage-study`` the residual echo ended from 30.2 dB above the sum to 1.1 dB below it, well above it where the rounding floor of section Tap update or a long delay dominates (``runs/leakage.rst``).
+The table gives, computed from the formula with m = 0 to 1871, the least distance of every d_t from 0, 2731 and 5461, on either side, at which the sum lies below the coupling echo by the figure named.
+It is the leakage's estimate alone and gives no cancellation: with a 0.35 echo at these clearances, 39 of the 45 runs of ``make leakage-study`` ended short of the figure named, those next to 2731 at the 15 dB row 11.0 to 12.7 dB below the echo.
 
 .. list-table::
    :header-rows: 1
 
    * - Coupling echo against the received signal
-     - Residual echo below the coupling echo
+     - Sum of L(d_t)^2 below the coupling echo
      - 32 taps
      - 48 taps
      - 64 taps
@@ -368,7 +370,7 @@ Computed from the formula with m = 0 to 1871, that keeps every d_t at least the 
      - 95
      - 107
 
-The block accepts every P and D, so P + D to P + D + TAPS - 1 (mod 8192) is checked against the bands and this table at integration (:doc:`integration`, section Software).
+The block accepts every P and D, so P + D to P + D + TAPS - 1 (mod 8192) is checked against the bands at integration (:doc:`integration`, section Software), and the cancellation of section Tap update is given only at the delays where it was shown there.
 
 Twiddle
 -------
@@ -399,7 +401,9 @@ An update lands only when ``CONTROL.SOLVER_ENABLE`` is 1 in its landing cycle.
 The first cycle in which the enable is 0 ends the solve, and no later update of that solve lands.
 ``STATUS.SOLVE_COUNT`` counts solves whose last update landed, including a solve whose last update is lost to a tap clear in its landing cycle.
 
-With the default step (m = 3) an update rounds to zero once the measured residual is below about 3.3 tap LSB, so the residual echo settles about 20 to 25 dB below the coupling echo in the model's closed loop (``model/test_model.py``, 30 symbols at P = 100 and D = 8, 64 and 255, every tap delay 108 or more samples from 0, 2731 and 5461), where a loop without rounding would go on falling.
+With the default step (m = 3) an update rounds to zero once the measured residual is below about 3.3 tap LSB, so the residual echo settles about 20 to 25 dB below the coupling echo in the model's closed loop (``model/test_model.py``, 30 symbols at P = 100 and D = 8, 64 and 255, and the same delays at 48 and 64 taps in ``make leakage-study``: every tap delay from 108 to 418 samples), where a loop without rounding would go on falling.
+That cancellation is given at those delays only.
+Nearer to 0, 2731 or 5461 the leakage of section Transform lowers it, and long delays lower it too: with a 0.35 echo, D = 64 and every delay 1,265 or more samples from each alias, the loop ended 13.6 to 14.0 dB below the echo at P = 6800 (``runs/leakage.rst``).
 A smaller m lowers that floor at the cost of noise in the taps.
 
 The last update lands 1872 x TAPS + 12 cycles after the last carrier (59,916 at 32 taps), plus at most 15 cycles of frame deferral, against the limit of 1872 x TAPS + 2,000 (61,904).

@@ -642,3 +642,12 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - ``make leakage-study`` at commit 94faadc, 63 closed-loop runs of the reference model at 32, 48 and 64 taps
+     - :doc:`leakage`
+     - model only: the residual echo ends from 30.2 dB above to 1.1 dB below the sum of L(d_t)^2; 39 of 45 runs at the leakage table's clearances end short of the figure named; 13.6 to 14.0 dB below a 0.35 echo at P = 6800; 2 min 12 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
