@@ -651,3 +651,12 @@ The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - n/a
+   * - CI (``.ci/run`` with an empty ``HOME``), clean clone of commit 10553f2
+     - :doc:`leakage`
+     - 27 passed, 0 failed, 26 min 48 s, with no other run on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
